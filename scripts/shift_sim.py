@@ -35,8 +35,11 @@ endmodule
 """
 
 
+PREFIX = "shift"
+
+
 def fail(message):
-    print(f"shift: FAIL {message}")
+    print(f"{PREFIX}: FAIL {message}")
     sys.exit(1)
 
 
@@ -107,6 +110,20 @@ def cell_models(cells, folder):
     return [models, extra]
 
 
+# The capture bench counts the clock edges of every scan flop, so each scan flop model gets a counter on its
+# own clock pin. It only observes and adds no event that the model does not already have.
+def count_clock_edges(models):
+    with open(models) as text:
+        source = text.read()
+    counter = "  integer clock_edges = 0;\n  always @(posedge CLK)\n    clock_edges <= clock_edges + 1;\nendmodule"
+    source, count = re.subn(r"(^module SDFH\w+\(.*?)^endmodule", lambda match: match.group(1) + counter, source,
+                            flags=re.M | re.S)
+    if count == 0:
+        fail(f"no scan flop model in {models}")
+    with open(models, "w") as text:
+        text.write(source)
+
+
 # CHAIN FILE
 def read_chains(path):
     chains = {}
@@ -140,6 +157,26 @@ def write_probes(chains, path):
                 out.write(f"assign flop_qn[{chain}][{position}] = {flop}.QN;\n")
 
 
+# The capture bench reads its flops only at chosen times. Verilator copies a task into every place that calls
+# it, and at the top each copy would hold over 40,000 statements, so each probe is one always block that a task
+# starts and waits 1 ps for.
+def write_capture_probes(chains, path):
+    flops = [(chain, position, flop) for chain in sorted(chains) for position, flop in enumerate(chains[chain])]
+    probes = {
+        "states": [f"flop_qn[{chain}][{position}] = {flop}.QN;" for chain, position, flop in flops],
+        "inputs": [line for chain, position, flop in flops
+                   for line in (f"flop_d[sample_pulse][{chain}][{position}] = {flop}.D;",
+                                f"flop_si[sample_pulse][{chain}][{position}] = {flop}.SI;")],
+        "edges": [f"flop_edges[{chain}][{position}] = {flop}.clock_edges;" for chain, position, flop in flops],
+    }
+    with open(path, "w") as out:
+        out.write("int sample_pulse = 0;\n")
+        for name, lines in probes.items():
+            out.write(f"\nint {name}_request = 0;\n\nalways @({name}_request) begin\n")
+            out.writelines(f"  {line}\n" for line in lines)
+            out.write(f"end\n\ntask automatic sample_{name}();\n  {name}_request++;\n  #1;\nendtask\n")
+
+
 # The top's chain order lists ports, top flops, latches and one line for each tile chain, which is expanded
 # here from the tile's own chain order.
 def read_top_chains(path, tile_chains):
@@ -166,7 +203,7 @@ def read_top_chains(path, tile_chains):
                 if int(fields[4]) != len(tile_chains[tile_chain]):
                     fail(f"chain {chain}: tile chain {tile_chain} has {fields[4]} flops in {path} and "
                          f"{len(tile_chains[tile_chain])} in the tile's chain order")
-                description[chain] = (len(flops), int(match.group(2)))
+                description[chain] = (len(flops), int(match.group(2)), int(fields[4]))
                 flops.extend(f"dut.{hierarchical(match.group(1))}.{hierarchical(flop)}"
                              for flop in tile_chains[tile_chain])
             elif kind not in ("port", "latch"):
@@ -177,7 +214,9 @@ def read_top_chains(path, tile_chains):
 
 
 def main():
+    global PREFIX
     parser = argparse.ArgumentParser()
+    parser.add_argument("--mode", choices=["shift", "capture"], default="shift")
     parser.add_argument("--level", choices=["tile", "top"], default="tile")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
@@ -185,8 +224,10 @@ def main():
     parser.add_argument("--tile-chains")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--patterns", type=int, default=8)
     parser.add_argument("--threads", type=int, default=3)
     arguments = parser.parse_args()
+    PREFIX = arguments.mode
 
     inputs = [arguments.netlist, arguments.chains]
     if arguments.level == "top":
@@ -199,6 +240,9 @@ def main():
     for tool in ("yosys", "verilator"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not installed")
+    # patterns come in pairs that differ only in the bit ahead of each west segment's last flop
+    if arguments.mode == "capture" and (arguments.patterns < 2 or arguments.patterns % 2 or arguments.patterns > 8):
+        fail("--patterns must be 2, 4, 6 or 8")
     folder = os.path.abspath(arguments.out)
     os.makedirs(folder, exist_ok=True)
     start = time.time()
@@ -211,17 +255,24 @@ def main():
     else:
         netlists.append(os.path.abspath(arguments.tile_netlist))
         chains, description = read_top_chains(arguments.chains, read_chains(arguments.tile_chains))
-        chain_path = os.path.join(folder, "shift_chains.txt")
+        chain_path = os.path.join(folder, f"{arguments.mode}_chains.txt")
         with open(chain_path, "w") as out:
             for chain in sorted(chains):
-                first, tile = description[chain]
-                out.write(f"{chain} {len(chains[chain])} {first} {tile}\n")
-    write_probes(chains, os.path.join(folder, "shift_probes.svh"))
+                first, tile, tile_length = description[chain]
+                fields = [chain, len(chains[chain]), first, tile]
+                if arguments.mode == "capture":
+                    fields.append(tile_length)
+                out.write(" ".join(str(field) for field in fields) + "\n")
     models = cell_models(netlist_cells(netlists), folder)
+    if arguments.mode == "shift":
+        write_probes(chains, os.path.join(folder, "shift_probes.svh"))
+    else:
+        write_capture_probes(chains, os.path.join(folder, "capture_probes.svh"))
+        count_clock_edges(models[0])
 
     # BUILD
-    bench = os.path.join(ROOT, "tb", f"shift_tb_{arguments.level}.sv")
-    top = f"shift_tb_{arguments.level}"
+    bench = os.path.join(ROOT, "tb", f"{arguments.mode}_tb_{arguments.level}.sv")
+    top = f"{arguments.mode}_tb_{arguments.level}"
     objects = os.path.join(folder, "obj")
     shutil.rmtree(objects, ignore_errors=True)
     # C++ without optimization: at the top the compile falls from over 130 s to 45 s and the run grows by 20 s.
@@ -237,8 +288,8 @@ def main():
     with open(log_path, "w") as log:
         try:
             result = subprocess.run([os.path.join(objects, top), f"+chains={chain_path}",
-                                     f"+seed={arguments.seed}", "+verilator+rand+reset+2",
-                                     f"+verilator+seed+{arguments.seed}"],
+                                     f"+seed={arguments.seed}", f"+patterns={arguments.patterns}",
+                                     "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"],
                                     stdout=log, stderr=subprocess.STDOUT, timeout=600)
         except subprocess.TimeoutExpired:
             fail(f"simulation ran past 600 s (log: {log_path})")
@@ -246,18 +297,18 @@ def main():
     with open(log_path) as log:
         lines = log.read().splitlines()
     for line in lines:
-        if line.startswith("shift:") or "%Error" in line or "%Fatal" in line:
+        if line.startswith(f"{PREFIX}:") or "%Error" in line or "%Fatal" in line:
             print(line)
 
     # VERDICT
     # Every chain of the file must report PASS, and the bench must end normally.
     passed = {int(match.group(1)) for line in lines
-              for match in [re.match(r"^shift: chain (\d+) PASS", line)] if match}
-    summary = any(re.match(r"^shift: \d+ chains PASS", line) for line in lines)
-    print(f"shift: build {built - start:.0f} s, simulation {finished - built:.0f} s")
+              for match in [re.match(rf"^{PREFIX}: chain (\d+) PASS", line)] if match}
+    summary = any(re.match(rf"^{PREFIX}: \d+ chains PASS", line) for line in lines)
+    print(f"{PREFIX}: build {built - start:.0f} s, simulation {finished - built:.0f} s")
     if result.returncode != 0 or not summary or passed != set(chains):
         fail(f"{len(set(chains) - passed)} of {len(chains)} chains not passed, exit code {result.returncode}")
-    print(f"shift: PASS {arguments.level}, {len(chains)} chains")
+    print(f"{PREFIX}: PASS {arguments.level}, {len(chains)} chains")
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ module shift_tb_top;
   logic clk_test = 1'b0;
   logic rst_n = 1'b1;
   logic rst_reg_n = 1'b1;
-  logic test_mode = 1'b0;
+  logic test_mode = 1'b1;
   logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
@@ -188,7 +188,10 @@ module shift_tb_top;
     clock_errors = 0;
 
     // ENTER TEST MODE
-    // test_mode and scan_en change only while clk_test is stopped.
+    // test_mode and scan_en change only while clk_test is stopped. The divider's cell model applies its
+    // asynchronous reset on an edge only, so test_mode falls once at power-up.
+    #1;
+    test_mode = 1'b0;
     #10000;
     if (scan_clk !== 1'b0) begin
       $display("shift: scan_clk is %b in func", scan_clk);
