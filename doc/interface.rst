@@ -287,6 +287,11 @@ What is seen where requests meet
      - After ``rst_n``, ``pair_ready`` is high from the cycle after the synchronizer's second edge and a pair
        presented then is accepted. After ``rst_reg_n``, a request presented in the cycle after the
        synchronizer's second edge is sampled at the next edge and acknowledged as usual.
+   * - a core reset against an armed commit, an open drain or the commit pulse
+     - The reset clears armed, the drain and ``COMMITS``, and the shadow tables keep their contents. A copy
+       not yet made is not made; a reset that asserts in the cycle of the commit pulse lets the copy be made or
+       not, the order is free, and every table of every tile then agrees. A later commit applies the shadow
+       tables as they stand.
    * - both resets together
      - Everything with a reset is cleared and the block behaves as after power-up, with the tables unchanged.
        The order of the two releases is free.

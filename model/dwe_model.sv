@@ -156,6 +156,9 @@ package dwe_model;
     logic [31:0] alternative_value;
     bit          refused;
     bit          dropped;
+    bit          finished;      // acknowledged, or abandoned at a register reset
+    bit          abandoned;
+    logic [31:0] port_data;     // reg_rdata with the acknowledge
 
     function new(bit write, logic [15:0] address, logic [31:0] data);
       this.write = write;
@@ -174,6 +177,7 @@ package dwe_model;
   class engine;
     entry_t active [TILES][TABLES][DEPTH];
     entry_t shadow [TILES][TABLES][DEPTH];
+    entry_t before_copy [TILES][TABLES][DEPTH];  // active tables before the last copy
 
     held_pair_t held [LANES][$];
     expected_t  pending [LANES][$];
@@ -206,6 +210,7 @@ package dwe_model;
       foreach (active[k, t, i]) begin
         active[k][t][i] = '0;
         shadow[k][t][i] = '0;
+        before_copy[k][t][i] = '0;
       end
       reset_core();
       last_take_edge = -100;
@@ -265,7 +270,22 @@ package dwe_model;
     endfunction
 
     function void copy_tables();
-      foreach (active[k, t, i]) active[k][t][i] = shadow[k][t][i];
+      foreach (active[k, t, i]) begin
+        before_copy[k][t][i] = active[k][t][i];
+        active[k][t][i] = shadow[k][t][i];
+      end
+    endfunction
+
+    // Takes back the last copy and the results of the pairs that read its tables.
+    function void undo_copy();
+      table_set_t tables;
+      foreach (active[k, t, i]) active[k][t][i] = before_copy[k][t][i];
+      foreach (pending[l]) begin
+        foreach (pending[l][i]) begin
+          tile_tables(pending[l][i].tile, 0, tables);
+          pending[l][i].result = evaluate(pending[l][i].pair, tables);
+        end
+      end
     endfunction
 
     function logic [31:0] status_value();
@@ -454,6 +474,14 @@ package dwe_model;
       int k;
       k = int'(pair.patch);
       foreach (tables[t, e]) tables[t][e] = use_shadow ? shadow[k][t][e] : active[k][t][e];
+      return evaluate(pair, tables);
+    endfunction
+
+    function result_t predict_before_copy(pair_t pair);
+      table_set_t tables;
+      int k;
+      k = int'(pair.patch);
+      foreach (tables[t, e]) tables[t][e] = before_copy[k][t][e];
       return evaluate(pair, tables);
     endfunction
   endclass

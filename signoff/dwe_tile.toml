@@ -46,5 +46,5 @@ input_ns = [0.0, 4.283]
 output_ns = [0.0, 4.239]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 mode = "func"

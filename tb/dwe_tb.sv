@@ -133,6 +133,7 @@ module dwe_tb;
   endfunction
 
   task automatic finish_run();
+    $display("core registers acknowledged at most %0d clk_reg cycles after the sampling edge", core_ack_cycles);
     if (late_acks > 1) $display("%0d register-domain acknowledges out of time", late_acks);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -168,6 +169,8 @@ module dwe_tb;
     longint result_edge;
   } record_t;
 
+  typedef int int_queue_t [$];
+
   stimulus_t lane_stimulus [LANES][$];
   bit        window_every;
   int        window_percent;
@@ -194,6 +197,11 @@ module dwe_tb;
   longint stepped_edge = -1;
   longint trace_from = -1;
   record_t records [$];
+  int     core_resets;
+  int     reset_phase;     // state of the commit in the cycle the last core reset fell in
+  bit     copy_undecided;  // that reset fell in the cycle of a commit pulse
+  int     copies_made;
+  int     copies_dropped;
 
   task automatic core_drive();
     longint next;
@@ -243,8 +251,17 @@ module dwe_tb;
                                seen, outcome.result, fresh));
           end
         end else if (seen !== outcome.result) begin
-          mismatch($sformatf("lane %0d: seen weight %04h class %0h tag %02h, expected %0s", l,
-                             seen.weight, seen.path_class, seen.tag, describe(outcome)));
+          if (copy_undecided && seen === model.predict_before_copy(outcome.pair)) begin
+            model.undo_copy();
+            copy_undecided = 0;
+            copies_dropped++;
+          end else begin
+            mismatch($sformatf("lane %0d: seen weight %04h class %0h tag %02h, expected %0s", l,
+                               seen.weight, seen.path_class, seen.tag, describe(outcome)));
+          end
+        end else if (copy_undecided && seen !== model.predict_before_copy(outcome.pair)) begin
+          copy_undecided = 0;
+          copies_made++;
         end
         entry.lane = l;
         entry.tile = outcome.tile;
@@ -281,6 +298,12 @@ module dwe_tb;
         end
       end
     end
+    // A reset in the cycle of a commit pulse may or may not let the copy at the end of that cycle be made.
+    if (tracking) begin
+      reset_phase = model.commit_pulse ? 3 : model.drain_open() ? 2 : model.armed ? 1 : 0;
+      copy_undecided = model.commit_pulse;
+    end
+    core_resets++;
     model.reset_core();
     tracking = 0;
     foreach (landing_queue[i]) landing_queue[i].landing_edge = -1;
@@ -388,6 +411,15 @@ module dwe_tb;
   end
 
   // REGISTER PORT
+  typedef struct {
+    access  request;
+    bit     keep;
+    bit     immediate;
+    longint at_time;
+    bit     relaxed;
+  } register_job_t;
+
+  register_job_t register_jobs [$];
   int          core_delay = 3;  // clk edges from the clk_reg edge that samples a core request to the access
   bit          exact;
   bit          outstanding;
@@ -400,6 +432,15 @@ module dwe_tb;
   bit          apply_disabled;
   bit          monitor_on = 1;
   int          late_acks;
+  int          core_ack_cycles;
+
+  // OUTCOME COUNTS
+  int          reset_writes_acknowledged;
+  int          reset_writes_done;
+  int          reset_writes_lost;
+  int          arms_absorbed;
+  int          arms_waiting;
+  int          reset_phases [4];
 
   function automatic longint first_edge_after(longint at_time);
     longint index;
@@ -432,19 +473,56 @@ module dwe_tb;
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output access request, input bit keep = 0,
                             input bit immediate = 0, input longint at_time = 0, input bit relaxed = 0);
+    register_job_t job;
+    request = new(write, address, data);
+    job.request = request;
+    job.keep = keep;
+    job.immediate = immediate;
+    job.at_time = at_time;
+    job.relaxed = relaxed;
+    register_jobs.push_back(job);
+    wait (request.finished);
+    rdata = request.port_data;
+  endtask
+
+  // REGISTER DRIVER
+  // Every access goes through this one process, which keeps the compiled bench small and the port free of
+  // overlapping requests.
+  initial begin : register_driver
+    wait (configured);
+    forever begin
+      register_job_t job;
+      wait (register_jobs.size() != 0);
+      job = register_jobs.pop_front();
+      drive_access(job);
+      job.request.finished = 1;
+    end
+  end
+
+  task automatic drive_access(register_job_t job);
+    access       request;
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
     bit          core;
     int          samples;
     int          usual_samples;
+    int          resets_before;
+    bit          core_ready_throughout;
     logic [31:0] expected;
+    logic [31:0] rdata;
 
-    request = new(write, address, data);
+    request = job.request;
+    write = request.write;
+    address = request.address;
+    data = request.data;
     core = core_address(address);
     if (core && exact) begin
       while (reg_edge < last_core_ack_edge + 4) @(posedge clk_reg);
     end
-    if (!immediate) @(negedge clk_reg);
-    if (at_time != 0) begin
-      while (reg_edge_time + reg_period < at_time) @(negedge clk_reg);
+    if (!job.immediate) @(negedge clk_reg);
+    if (job.at_time != 0) begin
+      while (reg_edge_time + reg_period < job.at_time) @(negedge clk_reg);
     end else if (core && exact) begin
       while (near_core_edge(reg_edge_time + reg_period)) @(negedge clk_reg);
     end
@@ -456,6 +534,8 @@ module dwe_tb;
 
     // the register block samples a request only from the third rising edge after rst_reg_n is released
     usual_samples = reg_released >= 2 ? 2 : 4 - reg_released;
+    resets_before = core_resets;
+    core_ready_throughout = tracking && reg_released >= 2;
     last_request = request;
     if (trace_from >= 0 && core) $display("TRACE %0t: core access %04h %0s raised, edge %0d", $time, address, write ? "write" : "read", core_edge);
     if (core) begin
@@ -478,15 +558,28 @@ module dwe_tb;
       end
     end
     rdata = reg_rdata;
+    request.port_data = rdata;
     if (trace_from >= 0 && core) $display("TRACE %0t: core access %04h acknowledged, edge %0d", $time, address, core_edge);
+
+    // a register reset abandons the access, and the requester drops its request
     if (abort_access) begin
+      request.abandoned = 1;
+      reg_req = 0;
+      reg_we = 0;
       outstanding = 0;
       return;
     end
     if (write && rdata !== '0) mismatch($sformatf("reg_rdata %08h with a write acknowledge", rdata));
-    if (!core && !relaxed && samples != usual_samples) begin
+    if (!core && !job.relaxed && samples != usual_samples) begin
       late_acks++;
       if (late_acks == 1) mismatch($sformatf("reg_ack for address %04h after %0d clk_reg cycles, expected %0d", address, samples, usual_samples));
+    end
+
+    // core registers go through the crossing, and answer within 10 cycles of the sampling edge
+    if (core && samples <= usual_samples) mismatch($sformatf("core address %04h acknowledged in the register domain", address));
+    if (core && core_ready_throughout && core_resets == resets_before) begin
+      if (samples - 2 > core_ack_cycles) core_ack_cycles = samples - 2;
+      if (samples - 2 > 10) mismatch($sformatf("core address %04h acknowledged %0d clk_reg cycles after the sampling edge", address, samples - 2));
     end
     @(posedge clk_reg);
     outstanding = 0;
@@ -506,7 +599,7 @@ module dwe_tb;
         mismatch($sformatf("read %04h: seen %08h, expected %08h", address, rdata, expected));
       end
     end
-    if (!keep) begin
+    if (!job.keep) begin
       @(negedge clk_reg);
       reg_req = 0;
       reg_we = 0;
@@ -678,7 +771,7 @@ module dwe_tb;
 
   // PORT-LEVEL LATENCY ASSERTION
   // A pair that cannot have waited (its lane was free, no other pair for its tile was pending and no
-  // window boundary in the 17 edges commits_before could have opened a drain) returns exactly 9 edges after
+  // window boundary in the 17 edges before could have opened a drain) returns exactly 9 edges after
   // its acceptance, on every tile alike.
   task automatic check_latency_rule();
     record_t by_tile [TILES][$];
@@ -804,7 +897,6 @@ module dwe_tb;
     $display("FIGURE cycles %0d", core_edge);
     if (window_pairs != 8 * (cycles - 100)) mismatch($sformatf("workload: %0d pairs accepted in %0d cycles", window_pairs, cycles - 100));
     if (model.waited != 0) mismatch($sformatf("bench: %0d pairs waited in the workload", model.waited));
-    check_latency_rule();
   endtask
 
   // CONTENTION
@@ -832,7 +924,6 @@ module dwe_tb;
     window_percent = 0;
     $display("contention: %0d pairs, %0d waited, %0d commits", results_total, model.waited, model.commits);
     if (model.waited == 0) mismatch("bench: no pair waited in the contention run");
-    check_latency_rule();
   endtask
 
   // WINDOWS
@@ -911,6 +1002,20 @@ module dwe_tb;
     wait_idle();
     check_register(ADDR_COMMITS, 32'(model.commits), "boundary without an armed commit");
 
+    // a COMMIT write landing on each edge around a boundary that takes an earlier arm
+    for (int offset = -2; offset <= 2; offset++) arm_trial(offset);
+    $display("windows: an arm on the boundary's edge was absorbed %0d times and waited %0d times", arms_absorbed, arms_waiting);
+
+    // a core reset in each cycle of a commit, from the arm through the drain and pulse to after the copy
+    exact = 0;
+    for (int offset = 0; offset < 23; offset++) commit_reset_trial(offset);
+    $display("windows: core resets while armed %0d, draining %0d, in the pulse cycle %0d (copy made %0d, not made %0d), after %0d",
+             reset_phases[1], reset_phases[2], reset_phases[3], copies_made, copies_dropped, reset_phases[0]);
+    for (int phase = 0; phase < 4; phase++) begin
+      if (reset_phases[phase] == 0) mismatch($sformatf("bench: no core reset in commit phase %0d", phase));
+    end
+    exact = 1;
+
     // random windows with commits under contention
     window_percent = 3;
     start = core_edge + 5;
@@ -925,8 +1030,107 @@ module dwe_tb;
     end
     wait_idle();
     window_percent = 0;
-    check_latency_rule();
   endtask
+
+  // A COMMIT write landing d edges after a boundary that takes an earlier arm. On the boundary's own edge the
+  // arm may be absorbed or wait for the next boundary, and STATUS and COMMITS must then agree with either.
+  task automatic arm_trial(int offset);
+    longint      at_time;
+    longint      landing;
+    longint      boundary;
+    access       request;
+    logic [31:0] rdata;
+    logic [31:0] status;
+    longint      start;
+
+    load_table(TABLE_COLUMN, 0, 1, 8, 0, 255);
+    write_register(ADDR_COMMIT, 1);
+    at_time = reg_edge_time + 8 * reg_period;
+    forever begin
+      landing = first_edge_after(at_time) + core_delay - 1;
+      if (!near_core_edge(at_time) && landing - offset >= core_edge + 14) break;
+      at_time += reg_period;
+    end
+    boundary = landing - offset;
+    window_at[boundary] = 1;
+    start = boundary - 8;
+    for (int c = 0; c < 16; c++) begin
+      int order [$];
+      order = {0, 1, 2, 3, 4, 5, 6, 7};
+      order.shuffle();
+      for (int l = 0; l < LANES; l++) send(l, telling_pair(order[l]), start + c);
+    end
+    reg_access(1, ADDR_COMMIT, 1, rdata, request, 0, 0, at_time);
+    if (request.landing_edge != landing) mismatch("bench: arm not placed as planned");
+    wait_idle();
+    if (model.last_take_edge != boundary) mismatch("bench: the boundary did not take the earlier arm");
+
+    reg_checks = 0;
+    read_register(ADDR_STATUS, status);
+    reg_checks = 1;
+    if (offset == 0 && status == 32'h1 && !model.armed) begin
+      model.armed = 1;
+      arms_waiting++;
+    end else if (offset == 0 && status == 32'h0) begin
+      arms_absorbed++;
+    end
+    if (status !== model.status_value()) begin
+      mismatch($sformatf("STATUS %08h after an arm %0d edges from a boundary, expected %08h", status, offset, model.status_value()));
+    end
+    window_at[core_edge + 3] = 1;
+    wait_core(10);
+    check_register(ADDR_STATUS, 32'h0, "STATUS after the next boundary");
+    check_register(ADDR_COMMITS, 32'(model.commits), $sformatf("COMMITS after an arm %0d edges from a boundary", offset));
+  endtask
+
+  // A core reset falling d - 3 edges after a boundary that opens a 16-pair drain, with new tables armed. The
+  // tables keep their contents, and a reset in the cycle of the commit pulse may let the copy be made or not,
+  // in every table of every tile alike.
+  task automatic commit_reset_trial(int offset);
+    longint boundary;
+    longint fall_edge;
+
+    load_table(TABLE_ROW, 0, 1, 10, 0, 255);
+    write_register(ADDR_COMMIT, 1);
+    boundary = core_edge + 12;
+    for (int c = 0; c < 4; c++) begin
+      for (int l = 0; l < LANES; l++) send(l, random_pair(0, 0), boundary - 6 + c);
+    end
+    window_at[boundary] = 1;
+    fall_edge = boundary - 3 + offset;
+    while (core_edge < fall_edge - 1) @(posedge clk);
+    core_reset_pulse(4, core_high / 2);
+    wait (tracking);
+    reset_phases[reset_phase]++;
+    check_register(ADDR_STATUS, 32'h0, $sformatf("STATUS after a core reset in commit phase %0d", reset_phase));
+    check_register(ADDR_COMMITS, 32'h0, "COMMITS after a core reset in a commit");
+    wait_idle();
+
+    // pairs on every tile that tell the two tables apart
+    for (int c = 0; c < 24; c++) begin
+      pair_t pair;
+      pair = copy_undecided ? deciding_pair(c % TILES) : telling_pair(c % TILES);
+      send(c % LANES, pair, core_edge + 2 + c / 4);
+    end
+    wait_idle();
+    if (copy_undecided) mismatch("bench: no pair showed whether the copy was made");
+    copy_undecided = 0;
+
+    // the shadow tables kept their contents for the next commit
+    commit_tables();
+    for (int c = 0; c < 24; c++) send(c % LANES, random_pair(c % TILES, 0), core_edge + 2 + c / 4);
+    wait_idle();
+  endtask
+
+  // A pair whose result differs between the active tables and those before the last copy.
+  function automatic pair_t deciding_pair(int tile);
+    pair_t pair;
+    for (int i = 0; i < 400; i++) begin
+      pair = random_pair(tile, 0);
+      if (model.predict(pair, 0) !== model.predict_before_copy(pair)) return pair;
+    end
+    return pair;
+  endfunction
 
   // TABLE LOADS
   task automatic load_register_check(string what);
@@ -1032,7 +1236,7 @@ module dwe_tb;
     for (int c = 0; c < 400; c++) send(c % LANES, random_pair($urandom_range(TILES - 1), 2), core_edge + 2 + c / 4);
     wait_idle();
 
-    // refused while armed, commits_before the boundary
+    // refused while armed, before the boundary
     table_write(TABLE_ROW, 3, 0, 0, 99);
     write_register(ADDR_COMMIT, 1);
     load_register_check("arming closes the load sequence");
@@ -1055,7 +1259,6 @@ module dwe_tb;
     commit_tables();
     for (int c = 0; c < 200; c++) send(c % LANES, random_pair(7, 0), core_edge + 2 + c / 8);
     wait_idle();
-    check_latency_rule();
   endtask
 
   // FUNCTION
@@ -1181,7 +1384,115 @@ module dwe_tb;
       send(i % LANES, pair, core_edge + 2 + i / 8);
     end
     wait_idle();
-    check_latency_rule();
+
+    // partial loads keep the entries beyond them, so a write that also lands on a later entry shows
+    for (int round = 0; round < 3; round++) begin
+      for (int t = 0; t < TABLES; t++) load_table(t, 0, 1, $urandom_range(DEPTH - 2, 1), 0, t == TABLE_DIAGONAL ? 3 : 255);
+      commit_tables();
+      for (int i = 0; i < 16 * TILES; i++) begin
+        pair_t pair;
+        pair = random_pair(i % TILES, 0);
+        if (i % 2 == 1 && int'(pair.xa) + int'(pair.tb) - int'(pair.ta) inside {[0:DEPTH - 2]}) begin
+          pair.xb = 6'(int'(pair.xa) + int'(pair.tb) - int'(pair.ta));
+        end
+        send(i % LANES, pair, core_edge + 2 + i / 8);
+      end
+      wait_idle();
+    end
+
+    // boundary distances next to their decision points, with steep tables on the other axes so that the
+    // via-boundary candidate wins
+    load_weights(TABLE_TIME, steep_weights());
+    load_weights(TABLE_DIAGONAL, steep_weights());
+    for (int axis = 0; axis < 2; axis++) begin
+      load_weights(axis == 0 ? TABLE_COLUMN : TABLE_ROW, steep_weights());
+      for (int round = 0; round < 6; round++) boundary_round(axis, round % 3, round < 3 ? 4 : 40);
+    end
+  endtask
+
+  // BOUNDARY DISTANCE STIMULUS
+  // One table of the boundary axis with entries spread around a decision point of min(P[v], P[DEPTH-1] - P[v]):
+  // kind 0 at half the far end, kind 1 at the far end of an earlier load (a table that is not monotone), and
+  // kind 2 half a wrap beyond that far end. Weights of 0 to spread place the entries.
+  task automatic boundary_round(int axis, int kind, int spread);
+    int weights [$];
+    int cluster [$];
+    int far_end;
+    int sum;
+    int middle;
+
+    if (kind == 0) begin
+      sum = 0;
+      ramp_to(weights, sum, $urandom_range(3500, 200));
+      middle = sum + 4 * spread / 2;
+      for (int i = 0; i < 8; i++) begin
+        cluster.push_back(weights.size());
+        add_weight(weights, sum, $urandom_range(spread));
+      end
+      ramp_to(weights, sum, 2 * middle + $urandom_range(spread) - spread / 2);
+      while (weights.size() < DEPTH) add_weight(weights, sum, 0);
+      load_weights(axis, weights);
+    end else begin
+      sum = 0;
+      far_end = kind == 1 ? $urandom_range(7500, 100) : $urandom_range(40);
+      ramp_to(weights, sum, far_end);
+      while (weights.size() < DEPTH) add_weight(weights, sum, 0);
+      load_weights(axis, weights);
+      weights.delete();
+      sum = 0;
+      ramp_to(weights, sum, (kind == 1 ? far_end : 8192 + far_end / 2) - $urandom_range(3 * spread, spread));
+      while (weights.size() < DEPTH - 1) begin
+        cluster.push_back(weights.size());
+        add_weight(weights, sum, $urandom_range(spread));
+      end
+      load_weights(axis, weights);
+    end
+    commit_tables();
+
+    for (int i = 0; i < 8 * TILES; i++) begin
+      pair_t pair;
+      int    near;
+      int    other;
+      pair = random_pair(i % TILES, 0);
+      near = cluster[$urandom_range(cluster.size() - 1)];
+      other = $urandom_range(3) == 0 ? 0 : cluster[$urandom_range(cluster.size() - 1)];
+      pair.check = 1'(axis);
+      pair.ta = $urandom_range(1) ? 6'(0) : 6'(DEPTH - 2);
+      pair.tb = 6'(DEPTH - 2) - pair.ta;
+      if (axis == 0) begin
+        pair.xa = 6'(near);
+        pair.xb = 6'(other);
+        pair.ya = 6'(DEPTH - 2) - pair.ta;
+        pair.yb = pair.ta;
+      end else begin
+        pair.ya = 6'(near);
+        pair.yb = 6'(other);
+        pair.xa = 6'(DEPTH - 2) - pair.ta;
+        pair.xb = pair.ta;
+      end
+      send(i % LANES, pair, core_edge + 2 + i / 8);
+    end
+    wait_idle();
+  endtask
+
+  function automatic int_queue_t steep_weights();
+    int_queue_t weights;
+    for (int i = 0; i < DEPTH; i++) weights.push_back($urandom_range(255, 250));
+    return weights;
+  endfunction
+
+  // Adds weights of 255 and one remainder until the prefix sum reaches target.
+  function automatic void ramp_to(ref int weights [$], ref int sum, input int target);
+    while (sum < target && weights.size() < DEPTH - 1) add_weight(weights, sum, target - sum > 255 ? 255 : target - sum);
+  endfunction
+
+  function automatic void add_weight(ref int weights [$], ref int sum, input int weight);
+    weights.push_back(weight);
+    sum += weight;
+  endfunction
+
+  task automatic load_weights(int table_number, int weights [$]);
+    foreach (weights[i]) table_write(table_number, 0, 1, i, weights[i]);
   endtask
 
   // REGISTER PORT
@@ -1237,6 +1548,9 @@ module dwe_tb;
     write_register(ADDR_COMMIT, 32'hFFFF_FFFF);
     table_write(TABLE_ROW, 0, 0, 0, 1);
     check_register(ADDR_STATUS, 32'hD, "armed, ORDER and REFUSED");
+    check_register(ADDR_TBL_WRITE, 32'h0, "TBL_WRITE reads 0");
+    check_register(ADDR_COMMIT, 32'h0, "COMMIT reads 0");
+    check_register(ADDR_STATUS, 32'hD, "STATUS after reads of the write-only registers");
     write_register(ADDR_STATUS, 32'h3);
     check_register(ADDR_STATUS, 32'hD, "bits 0 and 1 are not cleared by a write");
     write_register(ADDR_STATUS, 32'h4);
@@ -1264,6 +1578,9 @@ module dwe_tb;
     check_register(ADDR_LOAD, {2'd0, 14'd200, 3'd0, 1'b1, 1'b1, 3'd0, 2'd3, 6'd1}, "LOAD fields, all tiles");
     write_register(ADDR_LOAD, 32'h0);
     check_register(ADDR_LOAD, {2'd0, 14'd200, 3'd0, 1'b1, 1'b1, 3'd0, 2'd3, 6'd1}, "LOAD after a write");
+    check_register(ADDR_TBL_WRITE, 32'h0, "TBL_WRITE reads 0 with a load open");
+    check_register(ADDR_COMMIT, 32'h0, "COMMIT reads 0 with a load open");
+    check_register(ADDR_LOAD, {2'd0, 14'd200, 3'd0, 1'b1, 1'b1, 3'd0, 2'd3, 6'd1}, "LOAD after reads of the write-only registers");
     check_register(ADDR_STATUS, 32'h0, "STATUS at the end");
   endtask
 
@@ -1294,13 +1611,16 @@ module dwe_tb;
   task automatic register_reset_pulse(int cycles, int offset_ps);
     @(posedge clk_reg);
     #(offset_ps);
+    register_reset_now(cycles * reg_period);
+  endtask
+
+  task automatic register_reset_now(int length_ps);
     abort_access = 1;
     rst_reg_n = 0;
     #20;
     if (reg_ack !== 1'b0) mismatch("reg_ack high 20 ps after rst_reg_n fell");
     scratch_model = 0;
-    repeat (cycles) @(posedge clk_reg);
-    #(offset_ps);
+    #(length_ps - 20);
     rst_reg_n = 1;
     abort_access = 0;
   endtask
@@ -1432,40 +1752,64 @@ module dwe_tb;
       if (armed_after) commit_tables_armed();
     end
 
-    // a register reset in each cycle of a core write transfer: performed at most once
-    for (int offset = 0; offset < 9; offset++) begin
+    // a register reset in each half cycle of a core write transfer, from before the edge that samples the
+    // request to after its acknowledge: performed at most once, and never when the reset came first
+    for (int step = 0; step < 18; step++) begin
+      logic [31:0] word;
       logic [31:0] load_state;
-      logic [31:0] status;
+      access       transfer;
+      access       performed;
+      bit          done;
       int          weight;
+
       table_write(TABLE_TIME, 2, 0, 0, 50);
       weight = $urandom_range(255);
+      word = write_word(TABLE_TIME, 2, 0, 1, weight);
       last_request = null;
       fork
-        begin
-          reg_access(1, ADDR_TBL_WRITE, write_word(TABLE_TIME, 2, 0, 1, weight), rdata, request);
-        end
+        reg_access(1, ADDR_TBL_WRITE, word, rdata, request);
       join_none
       wait (last_request != null);
-      repeat (offset) @(posedge clk_reg);
-      register_reset_pulse(3, 300);
-      wait (outstanding == 0);
+      transfer = last_request;
+
+      // the request rose at a falling edge of clk_reg, half a cycle before the edge that samples it
+      #(step * (reg_period / 2) + $urandom_range(reg_period / 2 - 100, 100));
+      register_reset_now(3 * reg_period);
+      wait (transfer.finished);
+      while (reg_released < 2) @(posedge clk_reg);
+
+      // the first access after the release reads the outcome
       reg_checks = 0;
       read_register(ADDR_LOAD, load_state);
-      read_register(ADDR_STATUS, status);
       reg_checks = 1;
-      if (status[2]) mismatch($sformatf("register reset %0d cycles into a table write: ORDER set, written twice", offset));
-      if (load_state[5:0] == 6'd2 && load_state[29:16] == 14'(50 + weight)) begin
-        access performed;
-        performed = new(1, ADDR_TBL_WRITE, write_word(TABLE_TIME, 2, 0, 1, weight));
+      done = load_state[5:0] == 6'd2 && load_state[29:16] == 14'(50 + weight);
+      if (!transfer.abandoned) begin
+        if (!done) mismatch($sformatf("register reset %0d half cycles into a table write: acknowledged, LOAD %08h", step, load_state));
+      end else if (done) begin
+        if (step == 0) mismatch("table write performed although rst_reg_n fell before the edge that samples it");
+        // The word is formed before the constructor call, since Verilator passes 0 for a function call there.
+        performed = new(1, ADDR_TBL_WRITE, word);
         model.apply_access(performed);
-      end else if (load_state[5:0] != 6'd1 || load_state[29:16] != 14'd50) begin
-        mismatch($sformatf("register reset %0d cycles into a table write: LOAD %08h", offset, load_state));
+        reset_writes_done++;
+      end else begin
+        reset_writes_lost++;
       end
-      load_register_check("load state after a register reset");
+      if (!transfer.abandoned) reset_writes_acknowledged++;
+      load_register_check($sformatf("load state after a register reset %0d half cycles into a table write", step));
+      check_register(ADDR_STATUS, model.status_value(), $sformatf("table write written at most once, reset %0d half cycles in", step));
+
+      // presented again: accepted only when the first one was lost
+      write_register(ADDR_TBL_WRITE, word);
+      load_register_check("load state after the write is presented again");
+      check_register(ADDR_STATUS, model.status_value(), "status after the write is presented again");
+      write_register(ADDR_STATUS, 32'h4);
+      model.order_flag = 0;
     end
+    $display("resets: table writes across a register reset: %0d acknowledged, %0d performed without an acknowledge, %0d lost",
+             reset_writes_acknowledged, reset_writes_done, reset_writes_lost);
+    if (reset_writes_done == 0 || reset_writes_lost == 0) mismatch("bench: the register reset sweep did not reach both outcomes");
     background_traffic(100, 80);
     wait_idle();
-    check_latency_rule();
   endtask
 
   task automatic commit_tables_armed();
@@ -1485,7 +1829,7 @@ module dwe_tb;
       @(core_sample);
       if (scan_clk !== 1'b0) mismatch("scan_clk high in func mode");
     end
-    check_register(ADDR_ID, ID_VALUE, "ID commits_before test mode");
+    check_register(ADDR_ID, ID_VALUE, "ID before test mode");
 
     // test_mode rises while clk_test is stopped
     monitor_on = 0;
@@ -1494,7 +1838,7 @@ module dwe_tb;
     #5000;
     test_mode = 1;
     #3000;
-    if (scan_clk !== 1'b0) mismatch("scan_clk high commits_before the first clk_test edge");
+    if (scan_clk !== 1'b0) mismatch("scan_clk high before the first clk_test edge");
     expected = '{1, 1, 0, 0};
     test_clock_running = 1;
     for (int i = 0; i < 24; i++) begin
@@ -1572,6 +1916,7 @@ module dwe_tb;
     model = new();
     configured = 1;
     run_test();
+    if (records.size() != 0) check_latency_rule();
     finish_run();
   end
 
