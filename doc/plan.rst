@@ -60,8 +60,8 @@ A pair is accepted at edge 0 and leaves on ``res_valid`` after edge 8. Every til
 =====  =====  ===========================  ======================================================================
 edge   stage  place                        work
 =====  =====  ===========================  ======================================================================
-0      P1     top, middle of west spine    lane port with two-entry skid buffer, registered ``pair_ready``, epoch
-                                           bit, patch decoded to a one-hot tile request
+0      P1     top, middle of west spine    lane port with two-entry skid buffer, registered ``pair_ready``, old
+                                           bits, patch decoded to a one-hot tile request
 1      P2     top, middle of west spine    per-tile round-robin arbiter over the eight lanes, 8:1 mux, crossbar
                                            output register and commit pulse register
 2      T0     tile, west edge              second crossbar hop, tile input register, read addresses, diagonal
@@ -107,8 +107,8 @@ Units
 Top units, one module per file:
 
 * ``dwe_top``, the level itself
-* ``dwe_lane_port``, the skid buffer, ready and epoch bit of one lane
-* ``dwe_crossbar``, the arbiters, muxes, epoch, drain and commit pulse
+* ``dwe_lane_port``, the skid buffer, ready, old bits and registered request of one lane
+* ``dwe_crossbar``, the arbiters, muxes, drain and commit pulse
 * ``dwe_return``, the return registers and steering
 * ``dwe_update``, the accumulator, load sequence, write bus, commit arm and core registers
 * ``dwe_regs``, the register port and its crossing to the core
@@ -153,11 +153,14 @@ marks a boundary by driving ``pair_window`` high, and every edge at which it is 
 The commit rule is this. A pair accepted before the edge that takes the commit is evaluated with the old
 tables, and a pair accepted at that edge or later with the new ones.
 
-* Every accepted pair carries an epoch bit. A boundary takes the commit when the commit is armed and no drain
-  is open. It then flips the epoch and clears the arm, and pairs accepted at that edge already carry the new
-  epoch.
-* A pair is old while its epoch bit differs from the current epoch. Until no old pair waits in any skid buffer,
-  the crossbar dispatches only old pairs. At most 16 old pairs can wait, so a drain lasts at most 16 cycles.
+* A boundary takes the commit when the commit is armed and no drain is open. It then clears the arm, and
+  every pair held in a skid buffer after that edge is old; pairs accepted at that edge or later are new.
+* Each skid entry keeps an old bit, and each lane registers the tile its head asks for, cleared while an old
+  pair waits and its head is new. Until no old pair waits in any skid buffer, the crossbar dispatches only old
+  pairs. At most 16 old pairs can wait, so a drain lasts at most 16 cycles.
+* Whether an old pair still waits after an edge is registered too, and found without the grants: a held second
+  entry never leaves at the edge, and an eligible head stays exactly when its tile has another eligible head.
+  The arbiters therefore start from flops alone, with one-hot pointers.
 * The drain is open from the edge that takes the commit until the edge after the last old pair leaves its skid
   buffer. That edge sets the commit pulse for one cycle and may already dispatch the first new pairs.
 * The pulse drives ``tbl_commit`` on all eight tiles in the same cycle as those first new pairs reach the tile
@@ -238,7 +241,7 @@ through a ``dwe_reset_sync`` in the top (two flops, asynchronous assertion, rele
 own clock), which is bypassed in test mode so that the tester drives the reset directly. The tiles take their
 reset from one top register fed by the synchronized core reset, so all eight leave reset in the same cycle.
 
-Tables and datapath registers have no reset. Valid bits, epoch, arm, drain, arbiter pointers, accumulator and
+Tables and datapath registers have no reset. Valid bits, old bits, arm, drain, arbiter pointers, accumulator and
 sequence state, flags and handshakes are reset synchronously, since no ASAP7 scan flop has a reset pin. No port
 accepts a transfer while the logic behind it is in reset. ``pair_ready`` and ``reg_ack`` are each the AND of
 their flop and their domain's synchronized reset, so they fall as the reset arrives.
@@ -272,7 +275,7 @@ A reset of ``rst_n`` alone
 * Every pair in flight is lost without a result. ``pair_ready`` is low from the fall of ``rst_n`` until the
   release. A result already on the result ports when the reset falls is still sampled at the next edge, and no
   other result appears until pairs accepted after the reset come through.
-* Arm, epoch, drain, flags, load sequence and commit count are cleared. The tables and their shadow copies keep
+* Arm, old bits, drain, flags, load sequence and commit count are cleared. The tables and their shadow copies keep
   their contents.
 * The register port keeps working for its own registers. An access to a core register is not performed while
   the core is in reset, and the register side holds its request.

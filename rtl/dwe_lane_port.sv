@@ -1,4 +1,4 @@
-// Pair input port of one lane with a two-entry skid buffer and the window epoch of each pair.
+// Pair input port of one lane with a two-entry skid buffer that marks the pairs older than the last commit.
 module dwe_lane_port
   import dwe_pkg::*;
 (
@@ -9,11 +9,12 @@ module dwe_lane_port
   input  logic             pair_valid,
   input  logic [47:0]      pair_data,
   output logic             pair_ready,
-  input  logic             epoch,
-  input  logic             next_epoch,
+  input  logic             take,
+  input  logic             old_pending_next,
   input  logic             pop,
-  output logic [TILES-1:0] head_request,
-  output logic             head_old,
+  output logic [TILES-1:0] eligible_request,
+  output logic             tail_valid,
+  output logic             tail_old,
   output logic [47:0]      head_pair
 );
 
@@ -31,86 +32,101 @@ module dwe_lane_port
     assign incoming_request[tile] = pair_data[38:36] == 3'(tile);
   end
 
+  // ENTRY SLOTS
+  // A pair is written once, into the free slot, and stays there until it leaves. A pop only moves the head
+  // to the other slot, so the slot clock gates depend on the acceptance alone and not on the arbiters.
+  logic                  head_valid;
+  logic                  head_slot;
+  logic                  write_slot;
+  logic [1:0]            slot_enable;
+  logic [1:0][44:0]      slot_fields;
+  logic [1:0][TILES-1:0] slot_request;
+
+  assign write_slot = head_slot ^ head_valid;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : entry
+    logic slot_clk;
+
+    assign slot_enable[slot] = accept && write_slot == 1'(slot);
+
+    dwe_clock_gate slot_gate (
+      .clk       (clk),
+      .enable    (slot_enable[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_fields[slot] <= incoming_fields;
+      slot_request[slot] <= incoming_request;
+    end
+  end
+
   // ENTRY CONTROL
-  // the head is always the older entry, and the tail is filled only while the head stays
-  logic head_valid;
-  logic tail_valid;
-  logic head_load;
-  logic head_valid_next;
-  logic tail_valid_next;
-  logic head_enable;
-  logic tail_enable;
-  logic ready_state;
+  // the head is always the older entry, and a second entry waits only while the head stays
+  logic             head_load;
+  logic             head_valid_next;
+  logic             tail_valid_next;
+  logic [TILES-1:0] head_request;
+  logic [TILES-1:0] head_request_next;
+  logic [TILES-1:0] tail_request;
+  logic [TILES-1:0] refill_request;
+  logic             ready_state;
 
   assign head_load = !head_valid || pop;
   assign head_valid_next = head_load ? (tail_valid || accept) : 1'b1;
   assign tail_valid_next = !head_load && (tail_valid || accept);
-  assign head_enable = head_load && (tail_valid || accept);
-  assign tail_enable = !head_load && accept;
+  assign tail_request = head_slot ? slot_request[0] : slot_request[1];
+  assign refill_request = tail_valid ? tail_request : (accept ? incoming_request : '0);
+  assign head_request_next = head_load ? refill_request : head_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
+      head_slot <= 1'b0;
       ready_state <= 1'b1;
+      head_request <= '0;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
+      head_slot <= head_slot ^ pop;
       ready_state <= !tail_valid_next;
+      head_request <= head_request_next;
     end
   end
 
   // the synchronized reset asserts asynchronously, so no pair is taken once reset arrives
   assign pair_ready = ready_state && rst_n;
 
-  // TAIL ENTRY
-  logic             tail_clk;
-  logic [44:0]      tail_fields;
-  logic [TILES-1:0] tail_request;
-  logic             tail_epoch;
+  // OLD PAIRS
+  // An entry is old when it was accepted before the last boundary that took a commit, which is when its epoch
+  // differs from the current one. A boundary takes a commit only while no entry is old, so it makes every
+  // entry that stays old, and a pair accepted at that edge is new.
+  logic head_old;
+  logic head_old_next;
+  logic tail_old_next;
+  logic eligible_next;
 
-  dwe_clock_gate tail_gate (
-    .clk       (clk),
-    .enable    (tail_enable),
-    .scan_en   (scan_en),
-    .gated_clk (tail_clk)
-  );
+  assign head_old_next = head_load ? (tail_valid && (tail_old || take)) : (head_old || take);
+  assign tail_old_next = !head_load && tail_valid && (tail_old || take);
 
-  always_ff @(posedge tail_clk) begin
-    tail_fields <= incoming_fields;
-    tail_request <= incoming_request;
-    tail_epoch <= next_epoch;
-  end
+  // the head may leave when it is old or when no old pair waits in any lane
+  assign eligible_next = head_old_next || !old_pending_next;
 
-  // HEAD ENTRY
-  logic             head_clk;
-  logic [44:0]      head_fields;
-  logic [TILES-1:0] head_tile;
-  logic             head_epoch;
-
-  dwe_clock_gate head_gate (
-    .clk       (clk),
-    .enable    (head_enable),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (tail_valid) begin
-      head_fields <= tail_fields;
-      head_tile <= tail_request;
-      head_epoch <= tail_epoch;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_old <= 1'b0;
+      tail_old <= 1'b0;
+      eligible_request <= '0;
     end else begin
-      head_fields <= incoming_fields;
-      head_tile <= incoming_request;
-      head_epoch <= next_epoch;
+      head_old <= head_old_next;
+      tail_old <= tail_old_next;
+      eligible_request <= head_request_next & {TILES{eligible_next}};
     end
   end
 
   // HEAD TO CROSSBAR
-  // a pair is old when it was accepted before the last boundary that took a commit
-  assign head_request = head_valid ? head_tile : '0;
-  assign head_old = head_valid && (head_epoch != epoch);
-  assign head_pair = {lane, head_fields};
+  assign head_pair = {lane, head_slot ? slot_fields[1] : slot_fields[0]};
 
 endmodule

@@ -77,56 +77,57 @@ module dwe_top
   end
 
   // LANE PORTS
-  logic                        epoch;
-  logic                        next_epoch;
+  logic                        take;
+  logic                        old_pending_next;
   logic [LANES-1:0]            pop;
-  logic [LANES-1:0][TILES-1:0] head_request;
-  logic [LANES-1:0]            head_old;
+  logic [LANES-1:0][TILES-1:0] eligible_request;
+  logic [LANES-1:0]            tail_valid;
+  logic [LANES-1:0]            tail_old;
   logic [LANES-1:0][47:0]      head_pair;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_port
     dwe_lane_port port (
-      .clk          (core_clk),
-      .rst_n        (core_rst_n),
-      .scan_en      (scan_en),
-      .lane         (3'(lane)),
-      .pair_valid   (pair_valid[lane]),
-      .pair_data    (pair_data[48*lane+:48]),
-      .pair_ready   (pair_ready[lane]),
-      .epoch        (epoch),
-      .next_epoch   (next_epoch),
-      .pop          (pop[lane]),
-      .head_request (head_request[lane]),
-      .head_old     (head_old[lane]),
-      .head_pair    (head_pair[lane])
+      .clk              (core_clk),
+      .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
+      .lane             (3'(lane)),
+      .pair_valid       (pair_valid[lane]),
+      .pair_data        (pair_data[48*lane+:48]),
+      .pair_ready       (pair_ready[lane]),
+      .take             (take),
+      .old_pending_next (old_pending_next),
+      .pop              (pop[lane]),
+      .eligible_request (eligible_request[lane]),
+      .tail_valid       (tail_valid[lane]),
+      .tail_old         (tail_old[lane]),
+      .head_pair        (head_pair[lane])
     );
   end
 
   // CROSSBAR
   logic                   armed;
-  logic                   take;
   logic                   drain_open;
   logic                   commit;
   logic [TILES-1:0]       tile_valid;
   logic [TILES-1:0][47:0] tile_pair;
 
   dwe_crossbar crossbar (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .pair_window  (pair_window),
-    .armed        (armed),
-    .head_request (head_request),
-    .head_old     (head_old),
-    .head_pair    (head_pair),
-    .pop          (pop),
-    .epoch        (epoch),
-    .next_epoch   (next_epoch),
-    .take         (take),
-    .drain_open   (drain_open),
-    .commit       (commit),
-    .tile_valid   (tile_valid),
-    .tile_pair    (tile_pair)
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .pair_window      (pair_window),
+    .armed            (armed),
+    .eligible_request (eligible_request),
+    .tail_valid       (tail_valid),
+    .tail_old         (tail_old),
+    .head_pair        (head_pair),
+    .pop              (pop),
+    .take             (take),
+    .old_pending_next (old_pending_next),
+    .drain_open       (drain_open),
+    .commit           (commit),
+    .tile_valid       (tile_valid),
+    .tile_pair        (tile_pair)
   );
 
   // REGISTER PORT
