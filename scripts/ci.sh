@@ -42,10 +42,9 @@ expect_target_failure() {
 }
 
 # FUNCTION
-# The two bench runs build the whole design and take most of the time, so they run beside the flow steps.
-# Mutants join them once every bench run passes.
-( signoff_step signoff/dwe_top.toml --only lock,design,bench --out "$out/top_function" > "$out/top-function.log" 2>&1; echo $? > "$out/top-function.rc" ) &
-( signoff_step signoff/dwe_tile.toml --only lock,design,bench --out "$out/tile_function" > "$out/tile-function.log" 2>&1; echo $? > "$out/tile-function.rc" ) &
+# The bench, its coverage and its mutants take most of the time, so both levels run beside the flow steps.
+( signoff_step signoff/dwe_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/top_function" > "$out/top-function.log" 2>&1; echo $? > "$out/top-function.rc" ) &
+( signoff_step signoff/dwe_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/tile_function" > "$out/tile-function.log" 2>&1; echo $? > "$out/tile-function.rc" ) &
 
 function_result() {
     wait

@@ -84,10 +84,11 @@ Each stage keeps its database under `build/` and is redone when the content of i
 
 ## Test
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench` on both
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the four-state simulation and its failing input, the tile flow through placement with the target check
 (`scripts/check_targets.tcl`) and its failing input, and the early sign-off runs of both levels. It ends with a
-line `N passed, N failed`. Mutants join it once every bench run passes; coverage from RTL freeze.
+line `N passed, N failed`. The sign-off runs of the function include coverage (90% of lines and branches) and
+mutants on both levels.
 
 ## Status
 
