@@ -100,8 +100,15 @@ if {$test} {
 }
 
 if {$mode eq "flow"} {
-  # scan_en is static in every mode; the flow gives it no budget, only a clock, so its paths are timed
-  set_input_delay {*}$core_clock 0 [get_ports scan_en]
+  # The delay counts from the pin, not from the tree's mean arrival, so that the bound below starts at the pin.
+  set_input_delay -clock clk 0 [get_ports scan_en]
+
+  # scan_en changes only while clk_test is stopped, so it has no relation with any edge of clk or clk_reg. It
+  # must settle at every scan flop, clock gate and tile before the tester's first clk_test pulse, and it is
+  # bounded to one clk_test period, which the tester waits after changing it.
+  set_max_delay $test_period -ignore_clock_latency -from [get_ports scan_en]
+  # scan_en is held while every clock that it reaches runs, so it has no hold relation with a clock
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # RESETS

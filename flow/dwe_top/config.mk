@@ -69,10 +69,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN = 15
+# The constraints already hold 8 ps of hold uncertainty, and each hold buffer adds about 30 ps.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_timing.tcl
 export SKIP_REPORT_METRICS = 1

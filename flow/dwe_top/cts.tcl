@@ -29,6 +29,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SHIFT PHASE CELLS
+# The cell that drives shift phase k (1 to 3) feeds only the clock muxes of tiles k and k + 4, which lie 242 um
+# apart. The placer put it beside tile k, so that it drove tile k + 4 over the whole distance, and the two
+# tiles' clocks lay 50 to 80 ps apart after routing. It moves midway between the two muxes, so that both
+# branches start with the same wire, and takes the strongest cell of its kind. The clock stays defined on its
+# output pin.
+set dbu [$block getDbUnitsPerMicron]
+set tile_muxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dwe_tile"} {
+    regexp {tile_slot\\?\[(\d+)} [$inst getName] match index
+    lappend tile_muxes [list $index [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]]
+  }
+}
+set tile_muxes [lmap entry [lsort -integer -index 0 $tile_muxes] {lindex $entry 1}]
+foreach inst [$block getInsts] {
+  if {![regexp {\.phase_(buffer|inverter)_(\d)$} [$inst getName] match kind phase] || $phase == 0} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [expr {$kind eq "buffer" ? "BUFx12f_ASAP7_75t_L" : "INVx13_ASAP7_75t_L"}]]
+  set upper [[lindex $tile_muxes $phase] getBBox]
+  set lower [[lindex $tile_muxes [expr {$phase + 4}]] getBBox]
+  set middle_y [expr {([$upper yMin] + [$lower yMin]) / 2}]
+  $inst setLocation [expr {[$upper xMin] - 2 * $dbu}] $middle_y
+  $inst setPlacementStatus PLACED
+  utl::info FLW 841 [format "%s moved to %.1f um, between the muxes of tiles %d and %d" [$inst getName] \
+    [expr {double($middle_y) / $dbu}] $phase [expr {$phase + 4}]]
+}
+detailed_placement
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the port registers, which exists only now.
 set ::clock_tree_built 1
@@ -36,20 +66,29 @@ read_sdc $::env(TOP_SDC_FILE)
 source $::env(TOP_FLOW_DIR)/scan_crossings.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_wns
+report_checks -path_delay max -digits 1
 
 # TILE INSERTION DELAY
-# The tile's Liberty view gives the earliest and the latest latency from its clock pin to its registers.
-set handle [open $::env(TILE_LIB_SLOW)]
-set view [read $handle]
-close $handle
-foreach bound {min max} {
-  set pattern [string map [list BOUND $bound] {BOUND_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.]+)"}]
-  if {![regexp $pattern $view match ::tile_insertion_$bound]} {
-    utl::error FLW 840 "no ${bound}_clock_tree_path in $::env(TILE_LIB_SLOW)"
+# Each corner's Liberty view of the tile gives the earliest and the latest latency from its clock pin to its
+# registers.
+set ::corner_names {slow fast}
+foreach corner $::corner_names {
+  set view_file $::env(TILE_LIB_[string toupper $corner])
+  set handle [open $view_file]
+  set view [read $handle]
+  close $handle
+  foreach bound {min max} {
+    set pattern [string map [list BOUND $bound] {BOUND_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.]+)"}]
+    if {![regexp $pattern $view match value]} {
+      utl::error FLW 840 "no ${bound}_clock_tree_path in $view_file"
+    }
+    set ::tile_insertion($corner,$bound) $value
   }
+  utl::info FLW 845 [format "tile insertion at the %s corner %.1f to %.1f ps" $corner \
+    $::tile_insertion($corner,min) $::tile_insertion($corner,max)]
 }
-utl::info FLW 845 [format "tile insertion %.1f to %.1f ps" $::tile_insertion_min $::tile_insertion_max]
+set ::tile_insertion_min $::tile_insertion(slow,min)
+set ::tile_insertion_max $::tile_insertion(slow,max)
 
 # CLOCK MUXES
 # Every register clock of the block comes through one of the muxes: the core mux for the top's core flops,
@@ -63,8 +102,38 @@ proc pin_of {inst name} {
   return [get_pins "[$inst getName]/$name"]
 }
 
+# Arrival of the rising edge at a pin at each corner, midway between early and late, in ps. The times are read
+# one corner at a time, since a single figure would be the slow corner's alone.
+proc corner_arrivals {pin} {
+  set found {}
+  dict for {clock times} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    dict for {corner time} $times {
+      dict set found $corner [expr {$time * 1e12}]
+    }
+  }
+  return $found
+}
+
+proc arrival_at {pin corner} {
+  return [dict get [corner_arrivals $pin] $corner]
+}
+
+# Branches are balanced at the slow corner, where the tile's own range leaves the least room. The fast corner
+# has 40 ps more room and follows within it.
 proc arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+  return [arrival_at $pin slow]
+}
+
+# Delay cells are legalized before every measurement, so that the wires between them are counted. A swap on
+# the same footprint is measured in place.
+proc measure_again {} {
+  detailed_placement
+  measure_in_place
+}
+
+proc measure_in_place {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
 }
 
 set tiles {}
@@ -130,7 +199,7 @@ proc leaf_groups {pins} {
 
 proc balance_leaves {label pins window} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
+  measure_again
   set latest [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
   set floor [expr {$latest - $window}]
   set step 30.0
@@ -160,7 +229,7 @@ proc balance_leaves {label pins window} {
       set clock_input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
       insert_delay $driver $clock_input $count
     }
-    estimate_parasitics -placement
+    measure_again
     set now [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
     utl::info FLW 848 [format "%s round %d: latest register %.1f ps, %d leaf groups before %.1f ps, %d delay cells in all" \
       $label $round $now $early $floor $::delay_cells]
@@ -173,7 +242,7 @@ proc balance_leaves {label pins window} {
 set_case_analysis 0 [get_ports test_mode]
 balance_leaves "core tree" [register_pins clk] 50.0
 balance_leaves "register tree" [register_pins clk_reg] 50.0
-estimate_parasitics -placement
+measure_again
 
 set core_below [latency_below $core_mux [register_pins clk]]
 set register_below [latency_below $register_mux [register_pins clk_reg]]
@@ -188,9 +257,10 @@ utl::info FLW 846 [format "below the core mux %.1f to %.1f ps, below the registe
 # BALANCE AT THE MUX INPUTS
 # In each mode the branches of one clock are centred on the latest of them: delay cells go in ahead of the
 # mux input of every earlier branch. A branch is a mux input and the latency range below its mux. The first
-# cell of a branch measures the delay of one cell there, and the rest are counted from it without overshoot.
+# cells of a branch are counted from the delay cell's 23 ps at the slow corner, and later ones from what the
+# first measured there, without overshoot.
 proc centres {branches} {
-  estimate_parasitics -placement
+  measure_again
   set values {}
   foreach branch $branches {
     lassign $branch mux input low high
@@ -203,17 +273,18 @@ proc balance {label branches} {
   set tolerance 5.0
   set first [centres $branches]
   set counts [lrepeat [llength $branches] 0]
-  for {set round 0} {$round < 6} {incr round} {
+  # The target stays the latest branch as first measured, so that a branch that overshoots is not chased.
+  set target [tcl::mathfunc::max {*}$first]
+  for {set round 0} {$round < 4} {incr round} {
     set now [expr {$round == 0 ? $first : [centres $branches]}]
-    set target [tcl::mathfunc::max {*}$now]
     utl::info FLW 847 [format "%s round %d: branch centres within %.1f ps, %d delay cells in all" \
-      $label $round [expr {$target - [tcl::mathfunc::min {*}$now]}] $::delay_cells]
+      $label $round [expr {[tcl::mathfunc::max {*}$now] - [tcl::mathfunc::min {*}$now]}] $::delay_cells]
     set changed 0
     set index 0
     foreach branch $branches start $first centre $now count $counts {
       lassign $branch mux input
       if {$target - $centre > $tolerance} {
-        set step [expr {$count > 0 ? max(($centre - $start) / $count, 1.0) : 15.0}]
+        set step [expr {$count > 0 ? max(($centre - $start) / $count, 1.0) : 23.0}]
         set more [expr {max(int(($target - $centre) / $step), 1)}]
         insert_delay $mux $input $more
         lset counts $index [expr {$count + $more}]
@@ -222,9 +293,65 @@ proc balance {label branches} {
       incr index
     }
     if {!$changed} {
-      return
+      break
     }
   }
+  fine_trim $label $branches $target $tolerance
+}
+
+# FINE TRIM
+# The rounds leave a branch up to one delay cell (about 23 ps) early of the target, or a little late of it.
+# Every branch still more than the tolerance early takes one more delay cell, and every branch late of the
+# target then swaps its delay cells to their low-Vt twins, about 5 ps faster at the slow corner on the same
+# footprint, one at a time while that brings it nearer the target.
+proc branch_centre {branch} {
+  lassign $branch mux input low high
+  return [expr {[arrival [pin_of $mux Y]] + ($low + $high) / 2.0}]
+}
+
+proc delay_chain {mux input} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin [pin_of $mux $input]]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver == "NULL" || ![string match clock_balance_* [[$driver getInst] getName]]} {
+      return $cells
+    }
+    lappend cells [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+proc fine_trim {label branches target tolerance} {
+  foreach branch $branches centre [centres $branches] {
+    lassign $branch mux input
+    if {$target - $centre > $tolerance} {
+      insert_delay $mux $input 1
+    }
+  }
+  centres $branches
+  set swapped 0
+  foreach branch $branches {
+    lassign $branch mux input
+    foreach cell [delay_chain $mux $input] {
+      set late [expr {[branch_centre $branch] - $target}]
+      set master [[$cell getMaster] getName]
+      if {$late <= $tolerance / 2.0 || ![string match *_R $master]} {
+        continue
+      }
+      $cell swapMaster [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+      measure_in_place
+      if {abs([branch_centre $branch] - $target) >= abs($late)} {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        measure_in_place
+        break
+      }
+      incr swapped
+    }
+  }
+  set now [centres $branches]
+  utl::info FLW 849 [format "%s fine trim, %d cells to low Vt: branch centres within %.1f ps, %d delay cells in all" \
+    $label $swapped [expr {[tcl::mathfunc::max {*}$now] - [tcl::mathfunc::min {*}$now]}] $::delay_cells]
 }
 
 set_case_analysis 0 [get_ports test_mode]
@@ -250,21 +377,24 @@ for {set phase 1} {$phase < 4} {incr phase} {
 set_case_analysis 0 [get_ports test_mode]
 
 # SPREAD BY CLOCK
-# Registers of the top, and the registers of each tile as its pin arrival plus the Liberty's range.
+# Registers of the top, and the registers of each tile as its pin arrival plus its Liberty range, at each corner.
 proc report_spread {label pins tiles} {
-  set values [lmap pin $pins {arrival $pin}]
-  set top_range none
-  if {[llength $values] > 0} {
-    set top_range [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  foreach corner $::corner_names {
+    set values [lmap pin $pins {arrival_at $pin $corner}]
+    set top_range none
+    if {[llength $values] > 0} {
+      set top_range [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    foreach tile $tiles {
+      set pin_arrival [arrival_at [pin_of $tile clk] $corner]
+      lappend values [expr {$pin_arrival + $::tile_insertion($corner,min)}] \
+        [expr {$pin_arrival + $::tile_insertion($corner,max)}]
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    utl::info FLW 843 [format "%s at the %s corner: %d top registers %s, with %d tiles %.1f to %.1f ps, spread %.1f ps" \
+      $label $corner [llength $pins] $top_range [llength $tiles] $low $high [expr {$high - $low}]]
   }
-  foreach tile $tiles {
-    set pin_arrival [arrival [pin_of $tile clk]]
-    lappend values [expr {$pin_arrival + $::tile_insertion_min}] [expr {$pin_arrival + $::tile_insertion_max}]
-  }
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  utl::info FLW 843 [format "%s: %d top registers %s, with %d tiles %.1f to %.1f ps, spread %.1f ps" \
-    $label [llength $pins] $top_range [llength $tiles] $low $high [expr {$high - $low}]]
 }
 
 proc tiles_of_clock {tiles clock_name} {
@@ -277,9 +407,10 @@ proc tiles_of_clock {tiles clock_name} {
   return $found
 }
 
-estimate_parasitics -placement
+measure_again
 report_spread clk [register_pins clk] $tiles
 set_case_analysis 1 [get_ports test_mode]
+measure_again
 for {set phase 0} {$phase < 4} {incr phase} {
   set pins {}
   if {$phase == 0} {
@@ -290,8 +421,15 @@ for {set phase 0} {$phase < 4} {incr phase} {
 set_case_analysis 0 [get_ports test_mode]
 
 # REPAIR
+# Hold repair takes the buffer with the most delay per area. The delay cell HB4xp67 has about twice that of
+# BUFx2, and so halves the hold buffers' area, but the weak cells stay out of every other repair: port
+# buffering and design repair took HB4xp67 as their buffer when it was free.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+set hold_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
+unset_dont_use $hold_cell
+repair_timing_helper -hold
+set_dont_use $hold_cell
 detailed_placement
 check_placement
 estimate_parasitics -placement

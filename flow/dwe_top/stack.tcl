@@ -52,5 +52,7 @@ set stack_height [expr {($tile_count - 1) * $tile_pitch + $tile_height}]
 set stack_height [expr {int(ceil(double($stack_height) / $row_height)) * $row_height}]
 set core_width [expr {int(ceil(double($west_spine + $tile_width + $east_spine) / $site_width)) * $site_width}]
 set margin_x [expr {int(ceil($::env(DIE_MARGIN) * $dbu / $site_width)) * $site_width}]
-# no margin north and south, where no pins are, so that the core origin stays on the stack grid
-set margin_y 0
+# The north and south margins are whole steps of the stack grid, so that the core origin and every tile stay on
+# the row and track grids. Without them the outer rails lie on the die edge, where the grid has no vias, and the
+# cells of the first and last rows have no ground (PSM-0069).
+set margin_y [expr {int(ceil($::env(DIE_MARGIN) * $dbu / $stack_grid)) * $stack_grid}]

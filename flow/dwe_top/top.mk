@@ -47,7 +47,7 @@ TOP_PLACE_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_SCAN_CHAINS)) \
   $(addprefix flow/dwe_top/,pins.tcl global_place.tcl scan_stitch.tcl scan_crossings.tcl resize.tcl)
 TOP_CTS_INPUTS := $(TOP_CONFIG) $(addprefix flow/dwe_top/,cts_setup.tcl scan_crossings.tcl cts.tcl)
 TOP_ROUTE_INPUTS := $(TOP_CONFIG)
-TOP_FINISH_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_GDS)) flow/dwe_top/final_report.tcl
+TOP_FINISH_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_GDS)) $(addprefix flow/dwe_top/,final_report.tcl final_timing.tcl)
 
 # each stage with the stages after it, whose outputs a rebuild removes
 TOP_LATER_synth := synth floorplan place cts route finish
