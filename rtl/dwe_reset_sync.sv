@@ -22,7 +22,7 @@ module dwe_reset_sync (
   end
 
   // TEST BYPASS
-  // the port reset also clears the output directly, so assertion never waits on the flops
-  assign rst_sync_n = rst_n && (test_mode || second_stage);
+  // the flops' asynchronous clear drops the output as the port reset falls, without a clock edge
+  assign rst_sync_n = test_mode ? rst_n : second_stage;
 
 endmodule

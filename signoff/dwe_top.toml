@@ -45,10 +45,10 @@ output_ns = [0.0, 1.0]
 
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "tile_slot*.tile_core/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the west and east segments of each chain after global placement"
+reason = "The flow swaps in scan flops after the floorplan and stitches the west and east segments of each chain after global placement. Each west segment ends in a scan-only flop that drives the tile's scan inputs, which the RTL wires to the scan_in ports. Those tile pins are held for the comparison only. With scan_en at 0 the tile takes them into no register, only into its scan lockup latches, which lead to scan inputs of flops or to the scan_out ports, and those are not compared. The shift and capture simulations cover them."
 
 [[allow]]
 what = "latch"
@@ -66,13 +66,13 @@ reason = "test mode bypasses both reset synchronizers, so the tester drives each
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through the two-flop core_reset synchronizer on the core clock"
+reason = "core reset, asserted asynchronously at the clears of the two-flop core_reset and core_reset_at_register synchronizers and released through them on the core clock and clk_reg"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
 modes = ["func"]
-reason = "register-port reset, asserted asynchronously and released through the two-flop register_reset synchronizer on clk_reg"
+reason = "register-port reset, asserted asynchronously at the clears of the two-flop register_reset synchronizer and released through it on clk_reg"
 
 # REGISTER HANDSHAKE
 [[crossing]]
