@@ -138,6 +138,14 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # checks would time the chains' steps between clk and clk_reg flops, which carry no functional data.
 if {$mode eq "func"} {
   set_disable_timing -from CLK -to SI [get_lib_cells */SDFHx*]
+  # Every lockup latch, the tiles' included, passes a chain's bit on to a scan input or to scan_out only, so
+  # with scan_en at 0 no register takes what it passes, and its data checks carry no functional path.
+  set_disable_timing -from CLK -to D [get_lib_cells */DLLx1*]
+  foreach tile_cell [get_lib_cells -quiet */dwe_tile] {
+    for {set chain 0} {$chain < 4} {incr chain} {
+      set_disable_timing -from clk -to scan_in\[$chain\] $tile_cell
+    }
+  }
 }
 
 # REGISTER CROSSING

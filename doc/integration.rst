@@ -63,7 +63,9 @@ divider is held at its start state, and neither reset affects it.
    pulse.
 2. Raise ``test_mode``. The synchronizers are now bypassed, so ``rst_n`` and ``rst_reg_n`` act directly. Hold both
    high unless a pattern tests the reset logic.
-3. Raise ``scan_en`` and shift the first load.
+3. Raise ``scan_en``, wait at least 1.25 ns, one ``clk_test`` period, and shift the first load. Every change of
+   ``scan_en`` takes this wait before the next ``clk_test`` pulse, since the constraints bound ``scan_en`` to
+   that period from its pin.
 4. Lower ``scan_en`` and apply the capture group.
 5. Raise ``scan_en`` and shift out the response while shifting in the next load, then repeat from step 4.
 6. To leave, stop ``clk_test``, lower ``scan_en`` and then ``test_mode``, start ``clk`` and ``clk_reg``, and go

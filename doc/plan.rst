@@ -405,8 +405,9 @@ Measured sizes
   17,000 planned. The block then holds about 190,000 instances instead of 233,000.
 * The tiles stand 60.48 um apart, 50.76 um of tile and a 9.72 um channel, so that every tile sits on the row,
   M4 and M6 grids together. With channels of about 4 um the tiles' clock pins lay off the top's M4 tracks and
-  had no access point. The die is 143.69 x 474.12 um, with a west spine of 26.08 um and an east spine of
-  16.09 um (r04).
+  had no access point. The die was 143.69 x 474.12 um, with a west spine of 26.08 um and an east spine of
+  16.09 um (r04). Row 0 then lay on the die edge without its ground rail, so the core now stops 8.64 um, one
+  step of that grid, short of the north and south edges, and the die is 143.69 x 491.40 um (r07).
 * The tile chains hold 1,222 or 1,223 flops, and the 32 block chains 1,287 or 1,288 (r04).
 
 The subsections below keep the planned derivation.

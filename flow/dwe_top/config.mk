@@ -73,6 +73,9 @@ export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+# Repair aims under the slew limit, since routing lengthens the repaired nets: r07 routed with 41 pins over
+# 0.32 ns at SS after repair to the limit itself.
+export SLEW_MARGIN = 20
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

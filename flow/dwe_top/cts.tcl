@@ -429,6 +429,14 @@ repair_timing_helper -setup
 set hold_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
 unset_dont_use $hold_cell
 repair_timing_helper -hold
+
+# TEST-MODE HOLD
+# With test_mode high the register block and the core share clk_shift0, so paths that cross clocks in func,
+# such as the held read data into reg_rdata, become paths within one clock that only the test modes time.
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+repair_timing_helper -hold
+set_case_analysis 0 [get_ports test_mode]
 set_dont_use $hold_cell
 detailed_placement
 check_placement

@@ -4,10 +4,13 @@ set block [ord::get_db_block]
 # PHASE CELLS
 # The shift clocks are defined on these kit buffers and inverters, which the placer's buffer removal and the
 # tree stage's inverter cloning would otherwise replace. They are released once the clock tree is built.
+# Their input nets are kept as well: timing-driven placement otherwise tries to buffer a divider output ahead
+# of the kept cells and stops (RSZ-3006).
 set kept 0
 foreach inst [$block getInsts] {
   if {[regexp {\.phase_(buffer|inverter)_\d$} [$inst getName]]} {
     $inst setDoNotTouch 1
+    [[$inst findITerm A] getNet] setDoNotTouch 1
     incr kept
   }
 }
