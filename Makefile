@@ -32,15 +32,17 @@ TILE_PLACE_INPUTS := $(TILE_CONFIG) flow/common/scan.tcl flow/common/checks.tcl 
 TILE_CTS_INPUTS := $(TILE_CONFIG) flow/common/checks.tcl $(addprefix flow/dwe_tile/,cts_setup.tcl cts.tcl)
 TILE_ROUTE_INPUTS := $(TILE_CONFIG)
 TILE_FINISH_INPUTS := $(TILE_CONFIG)
+TILE_ECO_INPUTS := $(TILE_CONFIG) flow/common/checks.tcl flow/dwe_tile/eco_parasitics.tcl flow/dwe_tile/eco.tcl
 TILE_VIEWS_INPUTS := $(TILE_CONFIG) flow/dwe_tile/views.tcl
 
 # each stage with the stages after it, whose outputs a rebuild removes
-TILE_LATER_synth := synth floorplan place cts route finish views
-TILE_LATER_floorplan := floorplan place cts route finish views
-TILE_LATER_place := place cts route finish views
-TILE_LATER_cts := cts route finish views
-TILE_LATER_route := route finish views
-TILE_LATER_finish := finish views
+TILE_LATER_synth := synth floorplan place cts route finish eco views
+TILE_LATER_floorplan := floorplan place cts route finish eco views
+TILE_LATER_place := place cts route finish eco views
+TILE_LATER_cts := cts route finish eco views
+TILE_LATER_route := route finish eco views
+TILE_LATER_finish := finish eco views
+TILE_LATER_eco := eco views
 TILE_LATER_views := views
 # synthesis keeps the canonical RTLIL that its stamp hashes, and overwrites the rest
 TILE_CLEAN_synth :=
@@ -49,12 +51,15 @@ TILE_CLEAN_place := clean_place
 TILE_CLEAN_cts := clean_cts
 TILE_CLEAN_route := clean_route
 TILE_CLEAN_finish := clean_finish
-TILE_CLEAN_views := clean_abstract
+TILE_CLEAN_eco :=
+# the views stage replaces its files in one move, so the top reads the previous views until then
+TILE_CLEAN_views :=
 
 # CONTENT STAMPS
 # A stage runs when the hash of its inputs' contents, chained with the previous stage's stamp and the
 # settings, differs from its own stamp. The stale ORFS outputs of that stage and of every later stage are
-# removed first. ORFS is then called through its do- targets, which ignore file dates.
+# removed first, and ORFS is called for that only where a stage has outputs to remove, since ORFS without
+# a target runs the whole flow. ORFS is then called through its do- targets, which ignore file dates.
 # $(1) stage, $(2) previous stage, $(3) input files, $(4) command
 define tile_stage
 	@mkdir -p $(TILE_STAMPS)
@@ -64,13 +69,13 @@ define tile_stage
 	else \
 	  echo "dwe_tile $(1) is stale, rebuilding from it"; \
 	  rm -f $(addprefix $(TILE_STAMPS)/,$(TILE_LATER_$(1))) && \
-	  ( $(TILE_ORFS) $(foreach stage,$(TILE_LATER_$(1)),$(TILE_CLEAN_$(stage))) ) && \
+	  $(if $(strip $(foreach stage,$(TILE_LATER_$(1)),$(TILE_CLEAN_$(stage)))),( $(TILE_ORFS) $(foreach stage,$(TILE_LATER_$(1)),$(TILE_CLEAN_$(stage))) ) &&) \
 	  ( $(4) ) && \
 	  echo $$hash > $(TILE_STAMPS)/$(1); \
 	fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-views tile tile-figures clean-tile
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-eco tile-views tile tile-figures clean-tile
 
 # Synthesis compares the canonical RTLIL that Yosys reads from the sources, so only files that the tile
 # elaborates count, and source positions are left out of it.
@@ -94,10 +99,17 @@ tile-route: tile-cts
 tile-finish: tile-route
 	$(call tile_stage,finish,route,$(TILE_FINISH_INPUTS),$(TILE_ORFS) do-finish do-gds)
 
-# one OpenROAD session a corner
-TILE_VIEW = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_tile/views.tcl
-tile-views: tile-finish
-	$(call tile_stage,views,finish,$(TILE_VIEWS_INPUTS),rm -f $(TILE_RESULTS)/dwe_tile_*.lib && $(TILE_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow && $(TILE_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast && $(TILE_VIEW) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' RUN_LOG_NAME_STEM=views_typical)
+# The ECO edits the routed database, with its parasitics extracted beforehand, into the file that the finish
+# report reads, and the finish report and the GDS are then written again from it.
+tile-eco: tile-finish
+	$(call tile_stage,eco,finish,$(TILE_ECO_INPUTS),$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_tile/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco && $(TILE_ORFS) do-6_report do-gds)
+
+# One OpenROAD session a corner. The views are written aside and then moved in, so that the top never reads
+# a mixed set.
+TILE_VIEWS_NEW := $(TILE_WORK)/views_new
+TILE_VIEW = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_tile/views.tcl TILE_VIEWS_DIR=$(TILE_VIEWS_NEW)
+tile-views: tile-eco
+	$(call tile_stage,views,eco,$(TILE_VIEWS_INPUTS),rm -rf $(TILE_VIEWS_NEW) && mkdir -p $(TILE_VIEWS_NEW) && $(TILE_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow && $(TILE_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast && $(TILE_VIEW) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' RUN_LOG_NAME_STEM=views_typical && mv $(TILE_VIEWS_NEW)/* $(TILE_RESULTS)/)
 
 tile: tile-views
 
@@ -114,6 +126,27 @@ clean-tile:
 ci:
 	bash scripts/ci.sh
 
+# SIGN-OFF
+# both levels to GDS from the sources, then sign-off and the project's checks, each counted
+.PHONY: signoff handoff
+signoff:
+	bash scripts/signoff_all.sh
+
+# HAND-OFF VIEWS
+# what the chip integrator takes: layout, abstracts, timing views, netlists, parasitics, chain order and
+# IR maps, copied from the results of both levels
+HANDOFF := $(CURDIR)/build/handoff
+HANDOFF_TILE := $(CURDIR)/build/dwe_tile/results/asap7/dwe_tile/base
+HANDOFF_TOP := $(CURDIR)/build/dwe_top/results/asap7/dwe_top/base
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dwe_tile $(HANDOFF)/dwe_top
+	cp $(addprefix $(HANDOFF_TILE)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc dwe_tile.lef \
+	  dwe_tile_slow.lib dwe_tile_typical.lib dwe_tile_fast.lib scan_chains.txt) $(HANDOFF)/dwe_tile/
+	cp $(addprefix $(HANDOFF_TOP)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc scan_chains.txt) \
+	  $(HANDOFF)/dwe_top/
+	cp -r $(CURDIR)/build/power/maps $(HANDOFF)/ir_maps
+
 -include flow/dwe_top/top.mk
 -include flow/checks.mk
 -include flow/shift.mk
+-include flow/power.mk

@@ -11,7 +11,7 @@ module dwe_tb;
   logic         clk_test = 0;
   logic         rst_n = 0;
   logic         rst_reg_n = 0;
-  logic         test_mode = 0;
+  logic         test_mode = 1;
   logic         scan_en = 0;
   logic [31:0]  scan_in = '0;
   wire  [31:0]  scan_out;
@@ -110,6 +110,13 @@ module dwe_tb;
       -> reg_sample;
       #100;
     end
+  end
+
+  // The divider's clear acts on the level of test_mode, which a simulator applies only at its edge, so test_mode
+  // falls once at power-up, with clk_test stopped.
+  initial begin : power_up_test_mode
+    #1;
+    test_mode = 0;
   end
 
   initial begin : test_clock

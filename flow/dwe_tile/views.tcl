@@ -5,6 +5,7 @@ set view_corner $::env(CORNERS)
 if {[llength $view_corner] != 1} {
   error "views: name one corner, not $view_corner"
 }
+set views_dir $::env(TILE_VIEWS_DIR)
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -15,7 +16,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set final_sdc [open $::env(RESULTS_DIR)/6_final.sdc]
 set lines [split [read $final_sdc] "\n"]
 close $final_sdc
-set view_sdc_file $::env(RESULTS_DIR)/dwe_tile_views.sdc
+set view_sdc_file $views_dir/dwe_tile_views.sdc
 set view_sdc [open $view_sdc_file w]
 foreach line $lines {
   if {![string match set_driving_cell* $line]} {
@@ -32,7 +33,7 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -library_name dwe_tile_$view_corner $::env(RESULTS_DIR)/dwe_tile_$view_corner.lib
+write_timing_model -library_name dwe_tile_$view_corner $views_dir/dwe_tile_$view_corner.lib
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/dwe_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/dwe_tile.lef
 }
