@@ -28,7 +28,7 @@ CHECK_SPREAD = LEVEL=$(CHECK_LEVEL) ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=$(CH
   LIBERTY='$(LIBERTY_$(2))' EXTRA_LIBERTY='$(CHECK_LIBERTY_$(2))' $(CHECK_OPENROAD) \
   $(CURDIR)/scripts/check_clock_spread.tcl
 
-.PHONY: checks check-fourstate check-cells check-clock-spread check-selftest check-targets
+.PHONY: check-wells checks check-fourstate check-cells check-clock-spread check-selftest check-targets
 .PHONY: check-flat-timing check-flat-clock-spread
 
 checks: check-fourstate check-cells check-clock-spread check-flat-timing check-flat-clock-spread
@@ -185,3 +185,13 @@ check-targets:
 	LEVEL=$(CHECK_LEVEL) ODB=$(CHECK_TARGETS_ODB) CONFIG=$(CURDIR)/flow/$(CHECK_LEVEL)/config.mk \
 	  TILE_CHAINS=$(CURDIR)/build/dwe_tile/results/asap7/dwe_tile/base/scan_chains.txt \
 	  $(CHECK_OPENROAD) scripts/check_targets.tcl
+
+# WELL TAPS
+# Stands in for sign-off's wells item at the top, which counts a macro's n-wells without its taps.
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
+check-wells:
+	$(CHECK_PYTHON) scripts/check_wells.py $(CHECK_GDS)
+
+check-wells-damaged:
+	$(call check_must_fail,wells,$(CHECK_PYTHON) scripts/check_wells.py $(CHECK_GDS) --remove-taps-in dwe_tile,^FAIL  wells: [0-9]+ n-wells touch no tap)

@@ -71,6 +71,7 @@ for level in dwe_tile dwe_top; do
     step "$level-cells" make check-cells CHECK_LEVEL=$level
     step "$level-clock-spread" make check-clock-spread CHECK_LEVEL=$level
 done
+step dwe_top-wells make check-wells CHECK_LEVEL=dwe_top
 step flat-timing make check-flat-timing
 step flat-clock-spread make check-flat-clock-spread
 step fourstate make check-fourstate
@@ -83,6 +84,7 @@ step shift-sim-tile-damaged make shift-sim-tile-damaged
 step capture-sim-tile-damaged make capture-sim-tile-damaged
 step capture-sim-top-damaged make capture-sim-top-damaged
 step ir-maps-damaged make ir-maps-damaged
+step wells-damaged make check-wells-damaged CHECK_LEVEL=dwe_top
 
 echo "open: ${opened[*]:-none}"
 echo "failed steps: ${failures[*]:-none}"
