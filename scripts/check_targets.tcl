@@ -101,8 +101,13 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit_level} {
+  # the wire's points, each on the layer that the decoder stands on
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $points && [[$decoder getLayer] getRoutingLevel] > $limit_level} {
       incr high
     }
   }
