@@ -70,10 +70,16 @@ for {set row [expr {-$rows}]} {$row <= $rows} {incr row} {
   }
 }
 
+# SIGN-OFF TABLE
+# One feed point a line, as layer, x and y in microns. make power-sources writes this table to
+# signoff/dwe_top.power.toml, which is committed and included by the top's sign-off configuration, so it is
+# written again whenever the top's grid or outline changes.
 set handle [open $output w]
 puts $handle "\[power\]"
 foreach net_name {VDD VSS} {
-  puts $handle "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
+  puts $handle "sources.$net_name = \["
+  puts $handle "  [join [dict get $sources $net_name] ",\n  "],"
+  puts $handle "\]"
 }
 close $handle
 puts "[llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS bump sources written to $output"

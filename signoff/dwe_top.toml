@@ -1,4 +1,4 @@
-include = ["signoff/dwe_top.limits.toml", "signoff/dwe_top.$views.toml"]
+include = ["signoff/dwe_top.limits.toml", "signoff/dwe_top.$views.toml", "signoff/dwe_top.power.toml"]
 design = "designs/dwe_top.json"
 
 [vars]
@@ -107,5 +107,5 @@ modes = ["func"]
 reason = "read data is loaded at the core access and stays unchanged until the next request; clk_reg takes it only once acknowledge_sync shows the acknowledge"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 mode = "func"

@@ -48,14 +48,16 @@ TOP_PLACE_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_SCAN_CHAINS)) \
 TOP_CTS_INPUTS := $(TOP_CONFIG) $(addprefix flow/dwe_top/,cts_setup.tcl scan_crossings.tcl cts.tcl)
 TOP_ROUTE_INPUTS := $(TOP_CONFIG)
 TOP_FINISH_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_GDS)) $(addprefix flow/dwe_top/,final_report.tcl final_timing.tcl)
+TOP_ECO_INPUTS := $(TOP_CONFIG) flow/dwe_top/eco.tcl
 
 # each stage with the stages after it, whose outputs a rebuild removes
-TOP_LATER_synth := synth floorplan place cts route finish
-TOP_LATER_floorplan := floorplan place cts route finish
-TOP_LATER_place := place cts route finish
-TOP_LATER_cts := cts route finish
-TOP_LATER_route := route finish
-TOP_LATER_finish := finish
+TOP_LATER_synth := synth floorplan place cts route finish eco
+TOP_LATER_floorplan := floorplan place cts route finish eco
+TOP_LATER_place := place cts route finish eco
+TOP_LATER_cts := cts route finish eco
+TOP_LATER_route := route finish eco
+TOP_LATER_finish := finish eco
+TOP_LATER_eco := eco
 # synthesis keeps the canonical RTLIL that its stamp hashes, and overwrites the rest
 TOP_CLEAN_synth :=
 TOP_CLEAN_floorplan := clean_floorplan
@@ -63,11 +65,13 @@ TOP_CLEAN_place := clean_place
 TOP_CLEAN_cts := clean_cts
 TOP_CLEAN_route := clean_route
 TOP_CLEAN_finish := clean_finish
+TOP_CLEAN_eco :=
 
 # CONTENT STAMPS
 # A stage runs when the hash of its inputs' contents, chained with the previous stage's stamp and the
 # settings, differs from its own stamp. The stale ORFS outputs of that stage and of every later stage are
-# removed first, and ORFS is called through its do- targets, which ignore file dates.
+# removed first, ORFS is called for that only where a stage has outputs to remove, since ORFS without a
+# target runs the whole flow, and ORFS is then called through its do- targets, which ignore file dates.
 # $(1) stage, $(2) previous stage, $(3) input files, $(4) command
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
@@ -77,13 +81,13 @@ define top_stage
 	else \
 	  echo "dwe_top $(1) is stale, rebuilding from it"; \
 	  rm -f $(addprefix $(TOP_STAMPS)/,$(TOP_LATER_$(1))) && \
-	  ( $(TOP_ORFS) $(foreach stage,$(TOP_LATER_$(1)),$(TOP_CLEAN_$(stage))) ) && \
+	  $(if $(strip $(foreach stage,$(TOP_LATER_$(1)),$(TOP_CLEAN_$(stage)))),( $(TOP_ORFS) $(foreach stage,$(TOP_LATER_$(1)),$(TOP_CLEAN_$(stage))) ) &&) \
 	  ( $(4) ) && \
 	  echo $$hash > $(TOP_STAMPS)/$(1); \
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-bumps top clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-bumps top clean-top
 
 # Synthesis compares the canonical RTLIL that Yosys reads from the sources, so only files that the top
 # elaborates count.
@@ -106,12 +110,17 @@ top-route: top-cts
 top-finish: top-route
 	$(call top_stage,finish,route,$(TOP_FINISH_INPUTS),$(TOP_ORFS) do-finish do-gds)
 
+# The ECO repairs the last slew misses on the routed database, into the file that the finish report reads, and
+# the finish report and the GDS are then written again from it.
+top-eco: top-finish
+	$(call top_stage,eco,finish,$(TOP_ECO_INPUTS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco.tcl RUN_LOG_NAME_STEM=6_eco && $(TOP_ORFS) do-6_report do-gds)
+
 # bump feed points for the sign-off configuration, from the power grid of the floorplan
 top-bumps: top-floorplan
 	BUMP_DATABASE=$(TOP_RESULTS)/2_floorplan.odb BUMP_OUTPUT=$(TOP_WORK)/power_sources.toml \
 	  openroad -no_init -exit $(CURDIR)/scripts/bump_sources.tcl
 
-top: top-finish
+top: top-eco
 
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_STAMPS)

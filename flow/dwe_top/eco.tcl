@@ -1,0 +1,93 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# The finish step copies the routed database unchanged into 6_1_fill.odb, so the ECO starts from the route
+# stage's database and writes 6_1_fill.odb, which the finish report and the GDS steps then read again.
+load_design 5_route.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# the finish stage's extraction of the same routing, for both corners
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+
+proc eco_report {stage} {
+  puts "ECO $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+eco_report before
+
+# PLACEMENT STATE
+# Only cells that the ECO adds or resizes may move, so every other cell is locked around legalization.
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+# SLEW
+# Routing lengthened nets that design repair had left near the limit at global route: r09 routed with 19 pins
+# over 0.32 ns at SS. Repair aims 20% under the limit, since the repaired nets are routed again.
+repair_design -slew_margin 20 -verbose
+
+# LEGALIZATION
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $held {
+  $inst setPlacementStatus $status
+}
+
+# ROUTING
+# The changed nets are every net on a new or resized cell. Their wires are removed, the incremental global
+# route gives them guides, and the detailed router routes them among the wires that stay.
+set held_cells [dict create]
+foreach {inst status} $held {
+  dict set held_cells [$inst getName] 1
+}
+set changed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $held_cells [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      lappend changed [$iterm getNet]
+    }
+  }
+}
+set changed [lsort -unique $changed]
+puts "changed nets: [llength $changed]"
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
