@@ -25,8 +25,9 @@ what result; planned means it has not been run.
      - high
      - The muxes select on ``test_mode`` alone. Shift and capture both run on the phase clocks, ``scan_en``
        changes only with ``clk_test`` stopped, and capture runs at the shift rate.
-     - make shift-sim-tile, make shift-sim-top, test=clocks
-     - test=clocks passes (r05); make shift-sim-top passes on the placed top
+     - make scan-sim, test=clocks
+     - test=clocks passes; make scan-sim passes on the routed netlists of both levels, with no edge at any flop
+       as ``scan_en`` moves and ``scan_en`` moving only with ``clk_test`` stopped (r09)
    * - D2
      - With synchronous resets only, ``rst_n`` falling early in a cycle left ``pair_ready`` high until the next
        edge. A lane's pair was then taken at the same edge that cleared the skid buffer and was lost.
@@ -35,7 +36,7 @@ what result; planned means it has not been run.
      - ``pair_ready`` and ``reg_ack`` are ANDed after their flops with their domain's synchronized reset, which
        asserts asynchronously.
      - test=resets, test=registers
-     - test=registers passes; test=resets fails elsewhere in its sweep (listed open)
+     - both pass, also at gate level in sign-off (r09)
    * - D3
      - The epoch bit flipped at every boundary. With a commit armed and 16 old pairs draining for one tile, a
        second boundary five cycles later flipped it back, and a pair accepted after the first boundary went out
@@ -53,8 +54,9 @@ what result; planned means it has not been run.
      - Latches sit on the capturing side's clock, transparent low, at the start of each tile chain inside the
        tile and at the start of each east segment in the top. Every phase offset then has at least 1.25 ns
        each way.
-     - shift-mode timing in sign-off, make shift-sim-tile, make shift-sim-top
-     - tile shift and capture timing pass sign-off setup (r03); top not yet routed
+     - shift-mode timing in sign-off, make check-flat-timing, make scan-sim
+     - shift and capture timing pass sign-off at both levels (r08, r09) and flat timing (r09); make scan-sim
+       passes
    * - D5
      - The scan ports were timed to ``clk_shift0``, but the divider had no reset and no pin carried the divided
        clock. After power-up the tester could not tell which ``clk_test`` edge raised ``clk_shift0``, and one
@@ -63,8 +65,8 @@ what result; planned means it has not been run.
      - medium
      - The divider starts from a known state (now set by ``test_mode``, see S3), and ``clk_shift0`` is forwarded
        on the new output ``scan_clk``, against which the scan ports are timed.
-     - test=clocks, make shift-sim-tile, make shift-sim-top
-     - test=clocks passes (r05)
+     - test=clocks, make scan-sim
+     - test=clocks passes, also at gate level from random starts (r08, r09); make scan-sim passes (r09)
    * - D6
      - ``tbl_commit`` travelled with the first new-epoch pairs and was registered with them at the tile input.
        The copy then happened on the edge that registered their reads, so those pairs read the old tables at
@@ -102,7 +104,8 @@ what result; planned means it has not been run.
      - The sources are the bumps of one 50 um array in a checkerboard, one point per bump on its rail's M9 strap,
        and the top grid is sized for that.
      - make ir-maps, IR drop in sign-off
-     - planned: bump sources are generated, IR not yet run
+     - make ir-maps passes on r07 (functional peak 2.51% VDD, 2.44% VSS at 1.25 times, tile and top added);
+       sign-off's drop on r09 is 0.79%
    * - S1
      - Table writes were refused only while a commit was armed. The boundary that took the commit cleared the
        arm, so a write during the following drain was accepted and overwrote a shadow entry of the set still
@@ -118,16 +121,17 @@ what result; planned means it has not been run.
      - high
      - Each west segment ends in a scan-only flop on ``clk_shift0`` beside the tile's scan pins, the chain order
        records that flop, and every shift and capture group starts on a ``clk_shift0`` edge.
-     - scripts/check_targets.tcl, make shift-sim-tile, make shift-sim-top
-     - make shift-sim-top passes all 32 chains on the placed top; capture not yet simulated
+     - scripts/check_targets.tcl, make scan-sim, make capture-sim-top-damaged
+     - make scan-sim captures and unloads all 32 chains on the routed top (r09); with the three scan-only flops
+       removed the capture simulation fails on those chains, which the shift simulation alone passes
    * - S3
      - The divider was reset by ``rst_n`` in test mode, so any pattern that pulsed ``rst_n`` stopped the shift
        clocks, and the reset logic could not be tested.
      - medium
      - The divider is held in reset by ``test_mode`` low and no reset reaches it. ``test_mode`` changes only
        with ``clk_test`` stopped, so the first pulse in test mode raises ``clk_shift0``.
-     - test=clocks, make shift-sim-tile, make shift-sim-top
-     - test=clocks passes (r05)
+     - test=clocks, make scan-sim
+     - test=clocks and make scan-sim pass (r09)
    * - S4
      - Loads of two tables, each in index order but interleaved with the other, shared the single running
        accumulator. Both tables got wrong prefix sums and no flag was set.

@@ -62,7 +62,9 @@ divider is held at its start state, and neither reset affects it.
 1. Stop ``clk_test`` low, and hold ``clk`` and ``clk_reg`` low so that the clock muxes switch without a short
    pulse.
 2. Raise ``test_mode``. The synchronizers are now bypassed, so ``rst_n`` and ``rst_reg_n`` act directly. Hold both
-   high unless a pattern tests the reset logic.
+   high unless a pattern tests the reset logic. Phases 2 and 3 are high in the divider's start state, so the
+   registers of tiles 2, 3, 6 and 7 take one rising edge as their muxes switch (the capture simulation counts
+   it). It comes before the first load, so no pattern depends on it.
 3. Raise ``scan_en``, wait at least 1.25 ns, one ``clk_test`` period, and shift the first load. Every change of
    ``scan_en`` takes this wait before the next ``clk_test`` pulse, since the constraints bound ``scan_en`` to
    that period from its pin.

@@ -13,11 +13,16 @@ r02    dwe_tile  detailed placement     +158       0         -0.3      n/a      
 r03    dwe_tile  detailed route, GDS    0 (latch)  0         -0.7      0         0      3,320         r03
 r04    dwe_top   detailed placement     -42.0      -2,064    0         n/a       n/a    1,594 + 8     r04
 r05    dwe_top   bench, RTL             n/a        n/a       n/a       n/a       n/a    n/a           r05
+r06    dwe_top   detailed route, GDS    -113.8     n/a       n/a       0         0      n/a           r06
+r07    dwe_top   detailed route, GDS    -16.4      -48.3     -6.8      0         0      1,804 + 8     r07
+r08    dwe_tile  ECO, views, sign-off   0 (latch)  0         +5.5      0         0      3,346         r08
+r09    dwe_top   detailed route, GDS    0 (latch)  0         +6.2      0         0      1,824 + 8     r09
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
 the worst flop endpoint has +83.9 ps. In r04 the area is the top's own cells plus the eight tiles, and the slack
 is func mode at SS read by scripts/mode_timing.tcl.
 
-r06 (dwe_top, detailed route and GDS): 0 global-route overflow, 0 router violations, 0 antenna violations;
-the final report stopped with PSM-0069, so no routed timing or IR figure exists yet. See r06.
+In r06 the slack is the flow's global-route estimate in its own mode; the final report stopped (PSM-0069).
+r07's hold figure is sign-off's in shift and capture at FF. From r08 on, the figures are sign-off's, the worst over
+all modes and corners, and the DRC column counts markers outside the deck's stock rules.

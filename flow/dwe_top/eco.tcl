@@ -54,8 +54,9 @@ foreach {inst status} $held {
 }
 
 # ROUTING
-# The changed nets are every net on a new or resized cell. Their wires are removed, the incremental global
-# route gives them guides, and the detailed router routes them among the wires that stay.
+# The changed nets are every net on a new or resized cell. The incremental global route gives them guides, and
+# every other net keeps its own. Routing only the changed nets stopped with DRT-1231 on a pin without access, so
+# every signal wire is removed and the router routes the whole top again from the guides.
 set held_cells [dict create]
 foreach {inst status} $held {
   dict set held_cells [$inst getName] 1
@@ -71,15 +72,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set changed [lsort -unique $changed]
-puts "changed nets: [llength $changed]"
-foreach net $changed {
+puts "changed nets: [llength [lsort -unique $changed]]"
+global_route -end_incremental
+
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # FILL AND SUPPLIES

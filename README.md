@@ -9,43 +9,44 @@ is ASAP7 at 1.125 GHz (888.9 ps), with staggered-clock scan in the func, shift a
 
 ![dwe_tile, routed, M3 to M6](doc/images/dwe_tile.png)
 
-The routed tile (101.5 x 50.8 um, run r03), M3 to M6 shown, made by `scripts/layout_picture.py` from the
-tile's GDS.
+The routed tile after its ECO (101.5 x 50.8 um, run r08), M3 to M6 shown, made by `scripts/layout_picture.py`
+from the tile's GDS.
 
-<img src="doc/images/dwe_top_placed.png" alt="dwe_top, placed" height="300">
+<img src="doc/images/dwe_top.png" alt="dwe_top, routed" height="400">
 
-The placed top (143.7 x 474.1 um, run r04), tiles 0 to 7 from north to south between the west and east
-spines, made by `scripts/def_picture.py` from the placed DEF.
+The routed top (143.7 x 491.4 um, run r09), tiles 0 to 7 from north to south between the west and east spines,
+M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
-**The design is not signed off.** Open items stand in `signoff/pending`, each with its figure.
+**The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml --record` ends in
+SIGNOFF PASS (r08). The top's open items stand in `signoff/pending`, each with its figure.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r05, this commit |
-| pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r05, this commit |
-| tile setup at SS, placed, 5% OCV, 25 ps | WNS no worse than -44 ps | no negative slack in func, capture or shift (worst flop path +158 ps) | r02, `scripts/mode_timing.tcl` |
-| tile setup at SS, routed, extracted | 0 | met in every mode (sign-off timing) | r03 |
-| tile hold at FF, routed, extracted | 0 | -0.7 ps on 5 of 9,952 endpoints | r03, open |
-| top setup at SS, placed, 5% OCV, 25 ps | WNS no worse than -44 ps | func -42.0 ps, capture met | r04, `scripts/mode_timing.tcl` |
-| top setup and hold, routed | 0 | not yet routed through sign-off | open |
-| tile outline and utilization | 2:1 at 60% | 101.52 x 50.76 um, 59.9% placed, 69.1% routed | r02, r03 |
-| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,287 to 1,288 flops (tile chains 1,222 to 1,223) | r03, r04 |
-| SLVT share per level | at most 35% of cells | tile 3.7% | r03, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 6.8% | r03, `scripts/check_cells.tcl` |
-| clock arrival spread | 100 ps | tile 51.9 ps at SS before routing; block not yet measured flat | r03, open |
-| channels between tiles | at most 12 um | 9.72 um | r04, `scripts/check_targets.tcl` |
-| static IR drop, both peaks at 1.25x | 3% per rail (tile 0.8%, top 1.6%) | not yet run | open |
-| DRC and LVS | clean | tile router check clean; decks not yet run | r03, open |
+| throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r09 sign-off, 63f4068 |
+| pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r09 sign-off, 63f4068 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, all modes and corners | r08, 0e06475 |
+| tile setup at SS and hold at FF, routed | 0 | setup met (flops +117 ps); hold +5.5 ps | r08, 0e06475 |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items) | r09, 63f4068 |
+| flat timing, both netlists and both parasitics | 0 | hold met everywhere (func FF +5.6 ps); func SS setup -1.9 ps at one `pair_data` input, whose budget counts from the mean arrival of all registers flat | r09, `make check-flat-timing`, open |
+| clock arrival spread, flat, every register of the block | 100 ps | clk 92.0 ps, clk_shift0 97.6, clk_shift1 79.0, clk_shift2 84.9, clk_shift3 67.6 (SS, the worst corner) | r09, `make check-flat-clock-spread` |
+| electrical (slew) at the top | 0.32 ns | 19 pins at SS, worst 0.373 ns; the ECO that repairs them stopped with DRT-1231 (see Status) | r09, open |
+| tile outline and utilization | 2:1 at 60% | 101.52 x 50.76 um; 59.9% placed, 69.7% routed (the target check fails on the routed figure) | r02, r08 |
+| channels between tiles | at most 12 um | 9.72 um | r09, `scripts/check_targets.tcl` |
+| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r09, `make scan-sim` |
+| SLVT share per level | at most 35% of cells | tile 3.66%, top 0% | r08, r09, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.56%, top 6.07% | r08, r09, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak: VDD 2.51%, VSS 2.44% (tile 2.58 and 2.12 mV plus top 13.25 mV); shift peak: VDD 1.21%, VSS 1.27%; sign-off's own drop on r09 with the bump sources 0.79% | `make ir-maps` on r07 (same floorplan and grid as r09); sign-off r09 |
+| DRC | clean | tile 0 outside the deck's stock rules (r08); top 0 outside the stock rules (r09) | r08, r09 |
+| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes, 2,364 n-wells) | r08, r09 |
 
 ## Size
 
 The first synthesis at DEPTH 32 gave about 10,200 cells per tile against a planned 27,000, and no DEPTH in the
 allowed range of 24 to 40 comes within 10%. DEPTH is therefore 40, the nearest, and the corrected planned size
-is the measured one: 21,528 placed instances per tile after routing (17,406 cells and 633 taps at placement),
-and 9,964 standard cells and 7,171 taps of the top's own at placement, so about 190,000 in all instead of
-233,000 (runs r01 to r04).
+is the measured one: 21,891 placed instances per tile after routing and its ECO (r08), and 11,592 standard cells
+of the top's own after routing (r09), about 187,000 in all with taps instead of 233,000 (runs r01 to r09).
 Nothing was padded or cut.
 
 ## Layout of the repository
@@ -71,12 +72,14 @@ Verilator, Icarus Verilog and KLayout's Python module. Nothing of the kit is cop
 ## Use
 
 ```
-make tile-place          # tile through detailed placement
-make tile                # tile to GDS, LEF and Liberty per corner
-make top-place           # top through detailed placement, with the tile's views
-make top                 # top to GDS
-make check-fourstate     # four-state simulation of the RTL
-make shift-sim-tile      # scan shift through the tile's four chains
+make tile                # tile to GDS, its ECO, LEF and Liberty per corner
+make top                 # top to GDS with the tile's views, and its ECO
+make signoff             # both levels from the sources, sign-off of both, and every project check
+make handoff             # GDS, LEF, Liberty, netlists, SPEF, chain order and IR maps in build/handoff
+make check-flat-timing   # both netlists and parasitics, every mode and corner
+make check-flat-clock-spread
+make scan-sim            # shift and capture through every chain of both levels
+make ir-maps             # IR maps of the functional and shift peaks
 make ci                  # the checks of every landing
 ```
 
@@ -84,19 +87,38 @@ Each stage keeps its database under `build/` and is redone when the content of i
 
 ## Test
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, the four-state simulation and its failing input, the tile flow through placement with the target check
-(`scripts/check_targets.tcl`) and its failing input, and the early sign-off runs of both levels. It ends with a
-line `N passed, N failed`. The sign-off runs of the function include coverage (90% of lines and branches) and
-mutants on both levels.
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, the four-state simulation and its failing input, the tile
+flow through placement with the target check (`scripts/check_targets.tcl`) and its failing input, and the early
+sign-off runs of both levels. It ends with a line `N passed, N failed`.
+
+`make signoff` runs everything else: both levels to GDS, `signoff run` on both with every check, and the
+project's own checks, each on the routed design and each once on its bad input (`tests/cases/`).
+
+## RTL freeze
+
+The RTL is frozen at commit 1409a35. Every later change to `rtl/` names its reason in its commit: a report, a
+review finding or a failing test.
 
 ## Status
 
-Closed: RTL of every unit at full size, the bench (seven of eight runs pass), constraints for all three modes
-passing the early sign-off runs, the tile to GDS with its views, the top through placement within the trial
-netlist's timing bound. The top also routed to GDS with no router violation (r06), but its final report stops
-on a supply connection in row 0, so it has no routed timing or sign-off run yet.
+Closed: RTL of every unit at full size (bench 13 of 13 items, coverage 100% of lines and branches, mutants 28 of
+30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r08); both levels routed to
+GDS; the top's timing in every mode and corner by sign-off; flat clock spread within 100 ps for every clock;
+shift and capture simulation of all 32 chains on the routed netlists.
 
-Open (see `signoff/pending`): the bench's reset run, the tile's last hold, slew and port-skew misses, the
-top's row-0 supply and hold-buffer share, the crossbar loop, clock balancing across the tiles, IR drop maps, DRC and LVS, flat timing, mutants, coverage
-and RTL freeze.
+Open (see `signoff/pending`):
+
+* Top sign-off ends in SIGNOFF FAIL only on `electrical`: 19 pins at SS over the 0.32 ns slew limit, worst 0.373
+  ns (r09). `make top-eco` repairs them on the routed database (85 misses found with a 20% margin, 37 cells
+  resized, 3 buffers), but routing only the changed nets stopped with DRT-1231 on a pin without access; the
+  stage now routes the whole top again from its guides, as the tile's ECO does, and that version has not yet
+  finished a run, so `make top` stops at `top-finish`.
+* `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
+  fault); `make check-wells` stands in and passes.
+* Flat timing misses func setup at SS by 1.9 ps at one `pair_data` input (the flat port reference).
+* The tile's routed utilization is 69.3% against the 60% planned at placement.
+* IR maps ran on r07; the run on r09's netlists was not finished at this commit.
+
+`signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
+top's grid and committed, since the top's sign-off configuration includes it.
