@@ -1,4 +1,4 @@
-include = "signoff/dwe_tile.limits.toml"
+include = ["signoff/dwe_tile.limits.toml", "signoff/dwe_tile.extra_bench.toml"]
 design = "designs/dwe_tile.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = ["signoff/dwe_top.limits.toml", "signoff/dwe_top.$views.toml", "signoff/dwe_top.power.toml"]
+include = ["signoff/dwe_top.limits.toml", "signoff/dwe_top.$views.toml", "signoff/dwe_top.power.toml", "signoff/dwe_top.extra_bench.toml"]
 design = "designs/dwe_top.json"
 
 [vars]
