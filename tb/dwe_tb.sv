@@ -9,8 +9,8 @@ module dwe_tb;
   logic         clk = 0;
   logic         clk_reg = 0;
   logic         clk_test = 0;
-  logic         rst_n = 0;
-  logic         rst_reg_n = 0;
+  logic         rst_n = 1;
+  logic         rst_reg_n = 1;
   logic         test_mode = 1;
   logic         scan_en = 0;
   logic [31:0]  scan_in = '0;
@@ -112,11 +112,14 @@ module dwe_tb;
     end
   end
 
-  // The divider's clear acts on the level of test_mode, which a simulator applies only at its edge, so test_mode
-  // falls once at power-up, with clk_test stopped.
-  initial begin : power_up_test_mode
+  // The divider's clear acts on the level of test_mode, and the reset synchronizers' clears on the levels of the
+  // resets, which a simulator applies only at their edges, so each falls once at power-up, with the clocks
+  // stopped.
+  initial begin : power_up_levels
     #1;
     test_mode = 0;
+    rst_n = 0;
+    rst_reg_n = 0;
   end
 
   initial begin : test_clock
