@@ -120,7 +120,7 @@ top-bumps: top-floorplan
 	BUMP_DATABASE=$(TOP_RESULTS)/2_floorplan.odb BUMP_OUTPUT=$(TOP_WORK)/power_sources.toml \
 	  openroad -no_init -exit $(CURDIR)/scripts/bump_sources.tcl
 
-top: top-finish
+top: top-eco
 
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_STAMPS)

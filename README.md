@@ -14,7 +14,7 @@ from the tile's GDS.
 
 <img src="doc/images/dwe_top.png" alt="dwe_top, routed" height="400">
 
-The routed top (143.7 x 491.4 um, run r09), tiles 0 to 7 from north to south between the west and east spines,
+The routed top after its ECO (143.7 x 491.4 um, run r10), tiles 0 to 7 from north to south between the west and east spines,
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
 **The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml --record` ends in
@@ -24,22 +24,23 @@ SIGNOFF PASS (r08). The top's open items stand in `signoff/pending`, each with i
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r09 sign-off, 63f4068 |
-| pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r09 sign-off, 63f4068 |
+| throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r10 sign-off |
+| pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r10 sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, all modes and corners | r08, 0e06475 |
 | tile setup at SS and hold at FF, routed | 0 | setup met (flops +117 ps); hold +5.5 ps | r08, 0e06475 |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items) | r09, 63f4068 |
-| flat timing, both netlists and both parasitics | 0 | hold met everywhere (func FF +5.6 ps); func SS setup -1.9 ps at one `pair_data` input, whose budget counts from the mean arrival of all registers flat | r09, `make check-flat-timing`, open |
-| clock arrival spread, flat, every register of the block | 100 ps | clk 92.0 ps, clk_shift0 97.6, clk_shift1 79.0, clk_shift2 84.9, clk_shift3 67.6 (SS, the worst corner) | r09, `make check-flat-clock-spread` |
-| electrical (slew) at the top | 0.32 ns | 19 pins at SS, worst 0.373 ns; the ECO that repairs them stopped with DRT-1231 (see Status) | r09, open |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +4.9 ps in func, hold +6.0 ps at FF | r09 (flow of 63f4068), r10 (ECO of 20293f5) |
+| flat timing, both netlists and both parasitics | 0 | hold met everywhere (func FF +5.6 ps); func SS setup -4.8 ps at `pair_data` inputs, whose budget counts from the mean arrival of all registers when timed flat | r10, `make check-flat-timing`, open |
+| clock arrival spread, flat, every register of the block | 100 ps | clk 92.8 ps, clk_shift0 97.2, clk_shift1 78.3, clk_shift2 86.3, clk_shift3 67.3 (SS, the worst corner) | r10, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns | 1 pin at SS, 0.369 ns (19 pins up to 0.373 ns before the ECO) | r10, r09, open |
+| clock slew at the top, TT | 60 ps | 61.7 ps on one pin after the ECO (met in r09) | r10, open |
 | tile outline and utilization | 2:1 at 60% | 101.52 x 50.76 um; 59.9% placed, 69.7% routed (the target check fails on the routed figure) | r02, r08 |
-| channels between tiles | at most 12 um | 9.72 um | r09, `scripts/check_targets.tcl` |
-| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r09, `make scan-sim` |
-| SLVT share per level | at most 35% of cells | tile 3.66%, top 0% | r08, r09, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.56%, top 6.07% | r08, r09, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak: VDD 2.51%, VSS 2.44% (tile 2.58 and 2.12 mV plus top 13.25 mV); shift peak: VDD 1.21%, VSS 1.27%; sign-off's own drop on r09 with the bump sources 0.79% | `make ir-maps` on r07 (same floorplan and grid as r09); sign-off r09 |
-| DRC | clean | tile 0 outside the deck's stock rules (r08); top 0 outside the stock rules (r09) | r08, r09 |
-| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes, 2,364 n-wells) | r08, r09 |
+| channels between tiles | at most 12 um | 9.72 um | r10, `scripts/check_targets.tcl` |
+| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r09; r10 shift of both levels and capture of the tile, `make scan-sim` |
+| SLVT share per level | at most 35% of cells | tile 3.66%, top 0% | r08, r10, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.56%, top 6.06% | r08, r10, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak: VDD 2.51%, VSS 2.44% (tile 2.58 and 2.12 mV plus top 13.25 mV); shift peak: VDD 1.21%, VSS 1.27%; sign-off's own drop on r10 with the bump sources 0.79% | `make ir-maps` on r07 (same floorplan and grid as r10); sign-off r10 |
+| DRC | clean | tile 0 outside the deck's stock rules (r08); top 0 outside the stock rules (r09, r10) | r08, r09, r10 |
+| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes, 2,364 n-wells) | r08, r10 |
 
 ## Size
 
@@ -109,16 +110,15 @@ shift and capture simulation of all 32 chains on the routed netlists.
 
 Open (see `signoff/pending`):
 
-* Top sign-off ends in SIGNOFF FAIL only on `electrical`: 19 pins at SS over the 0.32 ns slew limit, worst 0.373
-  ns (r09). `make top-eco` repairs them on the routed database (85 misses found with a 20% margin, 37 cells
-  resized, 3 buffers), but routing only the changed nets stopped with DRT-1231 on a pin without access; the
-  stage now routes the whole top again from its guides, as the tile's ECO does, and that version has not yet
-  finished a run, so `make top` stops at `top-finish`.
+* Top sign-off (r10, after the ECO) misses one data pin's slew at SS (0.369 ns against 0.32, the scan-only
+  flop of chain 20 into tile 5) and one clock pin's slew at TT (61.7 ps against 60). Before the ECO (r09) 19
+  pins missed data slew and every clock pin met its limit.
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
   fault); `make check-wells` stands in and passes.
-* Flat timing misses func setup at SS by 1.9 ps at one `pair_data` input (the flat port reference).
+* Flat timing misses func setup at SS by 4.8 ps at `pair_data` inputs (the flat port reference).
 * The tile's routed utilization is 69.3% against the 60% planned at placement.
-* IR maps ran on r07; the run on r09's netlists was not finished at this commit.
+* The IR maps in the table are from r07, whose grid and floorplan r10 keeps; the maps of r10's netlists were
+  not finished at this commit. Sign-off's own drop on r10 is 0.79%.
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
