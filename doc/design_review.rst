@@ -104,8 +104,8 @@ what result; planned means it has not been run.
      - The sources are the bumps of one 50 um array in a checkerboard, one point per bump on its rail's M9 strap,
        and the top grid is sized for that.
      - make ir-maps, IR drop in sign-off
-     - make ir-maps passes on r07 (functional peak 2.51% VDD, 2.44% VSS at 1.25 times, tile and top added);
-       sign-off's drop on r09 is 0.79%
+     - make ir-maps passes on r10 (functional peak 2.51% VDD, 2.46% VSS at 1.25 times, tile and top added;
+       shift peak 1.13% and 1.23%); sign-off's drop on r10 is 0.79%
    * - S1
      - Table writes were refused only while a commit was armed. The boundary that took the commit cleared the
        arm, so a write during the following drain was accepted and overwrote a shadow entry of the set still

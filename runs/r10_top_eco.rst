@@ -25,3 +25,8 @@ taps pass (``make check-wells``); flat clock spread at SS is clk 92.8 ps, clk_sh
 clk_shift2 86.3, clk_shift3 67.3; flat timing meets hold everywhere (worst +5.6 ps at FF) and misses func
 setup at SS by 4.8 ps (TNS -8.0 ps) at ``pair_data`` inputs into the lane ports' registered requests, a port
 budget that counts from the mean arrival over the tiles' registers too when timed flat.
+
+``make scan-sim`` passes on r10: shift and capture through the 4 tile chains and all 32 top chains.
+``make ir-maps`` on r10, each peak at 1.25 times its power with the tile's and the top's drops added (limit 3%):
+functional peak 50.95 mW at SS, VDD 2.51% (tile 2.58 mV + top 13.25 mV), VSS 2.46%; shift peak 34.88 mW, VDD
+1.13%, VSS 1.23%. make ir-maps writes the maps as CSV and PNG per peak and rail (this run into a folder of its own), and make handoff copies them; the functional VDD map is doc/images/ir_functional_vdd.png.
