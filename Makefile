@@ -144,7 +144,8 @@ handoff:
 	  dwe_tile_slow.lib dwe_tile_typical.lib dwe_tile_fast.lib scan_chains.txt) $(HANDOFF)/dwe_tile/
 	cp $(addprefix $(HANDOFF_TOP)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc scan_chains.txt) \
 	  $(HANDOFF)/dwe_top/
-	cp -r $(CURDIR)/build/power/maps $(HANDOFF)/ir_maps
+	mkdir -p $(HANDOFF)/ir_maps && cp $(CURDIR)/build/power/maps/ir_*.csv $(CURDIR)/build/power/maps/ir_*.png \
+	  $(HANDOFF)/ir_maps/
 
 -include flow/dwe_top/top.mk
 -include flow/checks.mk

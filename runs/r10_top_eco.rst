@@ -18,7 +18,9 @@ FF), drc (0 violations outside the deck's stock rules), ir (0.79%), power (23.3 
 rtl, crossings, bench, coverage and mutants. ``electrical`` fails on one pin at SS (``scan_tile_entry_20/QN``,
 0.369 ns against 0.32 ns), which the ECO did not repair, and ``clocks`` on one clock pin's slew at TT (61.7 ps
 against 60 ps at ``return_path.return_data[121]``), which met in r09. ``lvs`` stays open on the tool's wells
-item. The pending list did not yet hold the two misses when the run started, so its verdict reads FAIL.
+item. The pending list did not yet hold the two misses when the run started, so its verdict reads FAIL. Run
+again with them listed (``--out build/signoff/dwe_top_final``), every check ends in SIGNOFF OPEN: 27 passed, open
+lvs, clocks and electrical.
 
 Project checks on r10: the target check passes all 15 targets; hold buffers 6.06% of cell area, SLVT 0%; well
 taps pass (``make check-wells``); flat clock spread at SS is clk 92.8 ps, clk_shift0 97.2, clk_shift1 78.3,
