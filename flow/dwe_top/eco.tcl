@@ -56,7 +56,9 @@ foreach {inst status} $held {
 # ROUTING
 # The changed nets are every net on a new or resized cell. The incremental global route gives them guides, and
 # every other net keeps its own. Routing only the changed nets stopped with DRT-1231 on a pin without access, so
-# every signal wire is removed and the router routes the whole top again from the guides.
+# every signal wire is removed and the router routes the whole top again from the guides. The clock nets keep
+# their wires unless a pin on them changed: rerouted from their guides in r10, one leaf pin went from under the
+# clock slew limit to 61.7 ps at TT.
 set held_cells [dict create]
 foreach {inst status} $held {
   dict set held_cells [$inst getName] 1
@@ -74,10 +76,15 @@ foreach inst [$block getInsts] {
 }
 puts "changed nets: [llength [lsort -unique $changed]]"
 global_route -end_incremental
+set changed_names [dict create]
+foreach net $changed {
+  dict set changed_names [$net getName] 1
+}
 
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+  set rerouted [expr {[$net getSigType] eq "SIGNAL" || [dict exists $changed_names [$net getName]]}]
+  if {[$net getSigType] ni {POWER GROUND} && $rerouted && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }

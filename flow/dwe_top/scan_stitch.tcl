@@ -177,6 +177,7 @@ proc term_centre {box} {
 set west_flops [lsort -integer -decreasing -index 2 $west_flops]
 set east_flops [lsort -integer -decreasing -index 2 $east_flops]
 set scan_master [$db findMaster SDFHx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# chain position element kind"
 set west_start 0
@@ -219,9 +220,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$entry findITerm D] connect $previous
   set entry_net [odb::dbNet_create $block "scan_tile_in_$chain"]
   [$entry findITerm QN] connect $entry_net
-  $tile_input connect $entry_net
   $entry setLocation $entry_x $entry_y
   $entry setPlacementStatus PLACED
+
+  # The flop's x1 output reached 0.37 ns of slew at SS on the wire to a tile 90 um away (r10), and no repair
+  # stage buffered it, so a buffer beside the flop drives that wire.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_tile_buffer_$chain"]
+  [$buffer findITerm A] connect $entry_net
+  set drive_net [odb::dbNet_create $block "scan_tile_drive_$chain"]
+  [$buffer findITerm Y] connect $drive_net
+  $tile_input connect $drive_net
+  $buffer setLocation $entry_x $entry_y
+  $buffer setPlacementStatus PLACED
   puts $report "$chain [incr position] [$entry getName] flop"
   set tile_chain_length [dict get $tile_length $tile_chain]
   puts $report "$chain [incr position] [string map {\\ {}} [$tile getName]]/scan_in\[$tile_chain\] tile $tile_chain_length"
