@@ -100,6 +100,11 @@ if {$test} {
 }
 
 if {$mode eq "flow"} {
+  # Flat timing counts the pair ports' budgets from the mean arrival over every register, the tiles' too,
+  # which falls later than the top's own: in r10 the top alone met every port path, and flat timing missed a
+  # pair_data path by 4.8 ps. The flow times those inputs 15 ps later, so that both meet.
+  set_input_delay {*}$core_clock -max 370 $pair_inputs
+
   # The delay counts from the pin, not from the tree's mean arrival, so that the bound below starts at the pin.
   set_input_delay -clock clk 0 [get_ports scan_en]
 
