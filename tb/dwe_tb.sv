@@ -449,7 +449,6 @@ module dwe_tb;
   int          reset_writes_done;
   int          reset_writes_lost;
   int          arms_absorbed;
-  int          arms_waiting;
   int          reset_phases [4];
 
   function automatic longint first_edge_after(longint at_time);
@@ -1014,7 +1013,7 @@ module dwe_tb;
 
     // a COMMIT write landing on each edge around a boundary that takes an earlier arm
     for (int offset = -2; offset <= 2; offset++) arm_trial(offset);
-    $display("windows: an arm on the boundary's edge was absorbed %0d times and waited %0d times", arms_absorbed, arms_waiting);
+    $display("windows: an arm on the boundary's edge was absorbed %0d times", arms_absorbed);
 
     // a core reset in each cycle of a commit, from the arm through the drain and pulse to after the copy
     exact = 0;
@@ -1043,7 +1042,7 @@ module dwe_tb;
   endtask
 
   // A COMMIT write landing d edges after a boundary that takes an earlier arm. On the boundary's own edge the
-  // arm may be absorbed or wait for the next boundary, and STATUS and COMMITS must then agree with either.
+  // arm is absorbed by that boundary, and STATUS then shows nothing armed.
   task automatic arm_trial(int offset);
     longint      at_time;
     longint      landing;
@@ -1078,11 +1077,11 @@ module dwe_tb;
     reg_checks = 0;
     read_register(ADDR_STATUS, status);
     reg_checks = 1;
-    if (offset == 0 && status == 32'h1 && !model.armed) begin
-      model.armed = 1;
-      arms_waiting++;
-    end else if (offset == 0 && status == 32'h0) begin
+    if (offset == 0 && status == 32'h0) begin
       arms_absorbed++;
+    end
+    if (offset == 0 && status !== 32'h0) begin
+      mismatch($sformatf("STATUS %08h after an arm on the edge of the boundary that took an earlier arm, expected it absorbed", status));
     end
     if (status !== model.status_value()) begin
       mismatch($sformatf("STATUS %08h after an arm %0d edges from a boundary, expected %08h", status, offset, model.status_value()));
