@@ -32,7 +32,7 @@ TILE_PLACE_INPUTS := $(TILE_CONFIG) flow/common/scan.tcl flow/common/checks.tcl 
 TILE_CTS_INPUTS := $(TILE_CONFIG) flow/common/checks.tcl $(addprefix flow/dwe_tile/,cts_setup.tcl cts.tcl)
 TILE_ROUTE_INPUTS := $(TILE_CONFIG)
 TILE_FINISH_INPUTS := $(TILE_CONFIG)
-TILE_ECO_INPUTS := $(TILE_CONFIG) flow/common/checks.tcl flow/dwe_tile/eco_parasitics.tcl flow/dwe_tile/eco.tcl
+TILE_ECO_INPUTS := $(TILE_CONFIG) flow/common/checks.tcl flow/common/eco_parasitics.tcl flow/dwe_tile/eco.tcl
 TILE_VIEWS_INPUTS := $(TILE_CONFIG) flow/dwe_tile/views.tcl
 
 # each stage with the stages after it, whose outputs a rebuild removes
@@ -102,7 +102,7 @@ tile-finish: tile-route
 # The ECO edits the routed database, with its parasitics extracted beforehand, into the file that the finish
 # report reads, and the finish report and the GDS are then written again from it.
 tile-eco: tile-finish
-	$(call tile_stage,eco,finish,$(TILE_ECO_INPUTS),$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_tile/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco && $(TILE_ORFS) do-6_report do-gds)
+	$(call tile_stage,eco,finish,$(TILE_ECO_INPUTS),$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco && $(TILE_ORFS) do-6_report do-gds)
 
 # One OpenROAD session a corner. The views are written aside and then moved in, so that the top never reads
 # a mixed set.

@@ -6,9 +6,10 @@ load_design 5_route.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# the finish stage's extraction of the same routing, for both corners
+# the extraction of the routed database, written by the session before, for both corners
+set spef $::env(OBJECTS_DIR)/eco_before.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
 
@@ -38,6 +39,21 @@ global_route -start_incremental
 # Routing lengthened nets that design repair had left near the limit at global route: r09 routed with 19 pins
 # over 0.32 ns at SS. Repair aims 20% under the limit, since the repaired nets are routed again.
 repair_design -slew_margin 20 -verbose
+
+# SETUP AND HOLD
+# Routing took a crossbar register 9.4 ps past the setup limit at SS (r12), where repair at global route had
+# left it near zero, so setup repair aims 10 ps beyond the limit. Hold repair then restores what the sizing
+# took, in func and with test_mode high as after the tree, with the same delay cell and a small margin, since
+# the constraints already hold 8 ps of hold uncertainty.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+set hold_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
+unset_dont_use $hold_cell
+repair_timing -hold -hold_margin 2 -verbose
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin 2 -verbose
+set_case_analysis 0 [get_ports test_mode]
+set_dont_use $hold_cell
+eco_report repaired
 
 # LEGALIZATION
 set held {}

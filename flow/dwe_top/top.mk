@@ -36,7 +36,8 @@ TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && env -u MAKEFLAGS -u MAKEOVE
   TILE_GDS=$(wildcard $(TILE_GDS)) \
   TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS)
 
-TOP_COMMON := $(wildcard flow/common/*.tcl)
+# the shared script that the floorplan sources
+TOP_COMMON := flow/common/scan.tcl
 TOP_TILE_VIEWS := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 
 # stage inputs beside the previous stage's stamp
@@ -48,7 +49,7 @@ TOP_PLACE_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_SCAN_CHAINS)) \
 TOP_CTS_INPUTS := $(TOP_CONFIG) $(addprefix flow/dwe_top/,cts_setup.tcl scan_crossings.tcl cts.tcl)
 TOP_ROUTE_INPUTS := $(TOP_CONFIG)
 TOP_FINISH_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_GDS)) $(addprefix flow/dwe_top/,final_report.tcl final_timing.tcl)
-TOP_ECO_INPUTS := $(TOP_CONFIG) flow/dwe_top/eco.tcl
+TOP_ECO_INPUTS := $(TOP_CONFIG) flow/common/eco_parasitics.tcl flow/dwe_top/eco.tcl
 
 # each stage with the stages after it, whose outputs a rebuild removes
 TOP_LATER_synth := synth floorplan place cts route finish eco
@@ -110,10 +111,11 @@ top-route: top-cts
 top-finish: top-route
 	$(call top_stage,finish,route,$(TOP_FINISH_INPUTS),$(TOP_ORFS) do-finish do-gds)
 
-# The ECO repairs the last slew misses on the routed database, into the file that the finish report reads, and
-# the finish report and the GDS are then written again from it.
+# The ECO repairs the last slew, setup and hold misses on the routed database, with its parasitics extracted
+# beforehand, into the file that the finish report reads, and the finish report and the GDS are then written
+# again from it.
 top-eco: top-finish
-	$(call top_stage,eco,finish,$(TOP_ECO_INPUTS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco.tcl RUN_LOG_NAME_STEM=6_eco && $(TOP_ORFS) do-6_report do-gds)
+	$(call top_stage,eco,finish,$(TOP_ECO_INPUTS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco.tcl RUN_LOG_NAME_STEM=6_eco && $(TOP_ORFS) do-6_report do-gds)
 
 # bump feed points for the sign-off configuration, from the power grid of the floorplan
 top-bumps: top-floorplan
