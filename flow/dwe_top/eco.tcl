@@ -23,6 +23,66 @@ proc eco_report {stage} {
 
 eco_report before
 
+# The next drive strength of a cell's family that is at least twice its own, or else its strongest.
+proc stronger_cell {name} {
+  if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $name match base size vt]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib_cell [get_lib_cells "${base}x*_ASAP7_75t_$vt"] {
+    set candidate [get_name $lib_cell]
+    if {![regexp "^${base}x(\\d+)f?_ASAP7_75t_${vt}\$" $candidate match candidate_size]} {
+      continue
+    }
+    if {$candidate_size <= $size} {
+      continue
+    }
+    set enough [expr {$candidate_size >= 2 * $size}]
+    set best_enough [expr {$best_size >= 2 * $size}]
+    if {$best eq "" || ($enough && (!$best_enough || $candidate_size < $best_size)) || (!$enough && !$best_enough && $candidate_size > $best_size)} {
+      set best $candidate
+      set best_size $candidate_size
+    }
+  }
+  return $best
+}
+
+# Every combinational driver of a signal net whose slew exceeds the bound (ps), and every named cell, takes a
+# stronger cell.
+proc upsize_drivers {bound names} {
+  set named [dict create]
+  foreach name $names {
+    dict set named $name 1
+  }
+  set upsized {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|ICG|DLL|DHL|TIE)} [$master getName]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $bound && ![dict exists $named [$inst getName]]} {
+        continue
+      }
+      set stronger [stronger_cell [$master getName]]
+      if {$stronger eq ""} {
+        continue
+      }
+      puts "upsize [$inst getName] [$master getName] to $stronger, slew [format %.1f $slew] ps"
+      replace_cell $cell $stronger
+      lappend upsized [$inst getName]
+    }
+  }
+  return [lsort -unique $upsized]
+}
+
 # PLACEMENT STATE
 # Only cells that the ECO adds or resizes may move, so every other cell is locked around legalization.
 set block [ord::get_db_block]
@@ -39,6 +99,12 @@ global_route -start_incremental
 # Routing lengthened nets that design repair had left near the limit at global route: r09 routed with 19 pins
 # over 0.32 ns at SS. Repair aims 20% under the limit, since the repaired nets are routed again.
 repair_design -slew_margin 20 -verbose
+set design_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters_before [$inst getName]]} {
+    lappend design_buffers [$inst getName]
+  }
+}
 
 # SETUP AND HOLD
 # Routing took a crossbar register 9.4 ps past the setup limit at SS (r12), where repair at global route had
@@ -54,6 +120,15 @@ repair_timing -hold -hold_margin 2 -verbose
 set_case_analysis 0 [get_ports test_mode]
 set_dont_use $hold_cell
 eco_report repaired
+
+# DRIVE STRENGTH
+# Design repair left nets near the slew limit as they were (r12: it found 84 within 20% of the limit and
+# repaired 52), and the reroute then took one of them from 0.26 to 0.36 ns at SS. The driver of each extracted
+# signal net over 80% of the kit's 320 ps output limit at either corner takes at least twice its drive
+# strength. The buffers that design repair added here were sized without wire parasitics, and one of them
+# reached 0.33 ns once routed, so they take it too.
+set upsized [upsize_drivers 256 $design_buffers]
+puts "drivers upsized: [llength $upsized]"
 
 # LEGALIZATION
 set held {}
@@ -92,6 +167,7 @@ foreach inst [$block getInsts] {
 }
 puts "changed nets: [llength [lsort -unique $changed]]"
 global_route -end_incremental
+
 set changed_names [dict create]
 foreach net $changed {
   dict set changed_names [$net getName] 1
