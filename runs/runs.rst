@@ -18,6 +18,8 @@ r07    dwe_top   detailed route, GDS    -16.4      -48.3     -6.8      0        
 r08    dwe_tile  ECO, views, sign-off   0 (latch)  0         +5.5      0         0      3,346         r08
 r09    dwe_top   detailed route, GDS    0 (latch)  0         +6.2      0         0      1,824 + 8     r09
 r10    dwe_top   ECO, GDS, sign-off     0 (latch)  0         +6.0      0         0      1,825 + 8     r10
+r11    dwe_tile  sign-off rerun         0 (latch)  0         +5.5      0         0      3,346         r11
+r12    dwe_top   route, ECO, sign-off   +15.2      0         +7.2      0         0      1,804 + 8     r12
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;

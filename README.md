@@ -14,12 +14,14 @@ from the tile's GDS.
 
 <img src="doc/images/dwe_top.png" alt="dwe_top, routed" height="400">
 
-The routed top after its ECO (143.7 x 491.4 um, run r10), tiles 0 to 7 from north to south between the west and east spines,
+The routed top after its ECO (143.7 x 491.4 um, run r12), tiles 0 to 7 from north to south between the west and east spines,
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
 **The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml --record` ends in
-SIGNOFF PASS (r08). `signoff run signoff/dwe_top.toml` on r10 ends in SIGNOFF OPEN: 27 checks pass, and lvs,
-clocks and electrical are open with the items in `signoff/pending`, each with its figure.
+SIGNOFF PASS (r08, again in r11 with the scan-path bench). `signoff run signoff/dwe_top.toml` on r12 passes 26
+checks; slack, electrical and clocks all pass, and lvs stays open on its wells item, a tool fault listed in
+`signoff/pending` (`make check-wells` stands in). The run's verdict was FAIL only on two pending rows that no
+longer matched a failure; they were removed and those checks run again (r12).
 
 ## Targets and measured results
 
@@ -29,17 +31,17 @@ clocks and electrical are open with the items in `signoff/pending`, each with it
 | pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r10 sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, all modes and corners | r08, 0e06475 |
 | tile setup at SS and hold at FF, routed | 0 | setup met (flops +117 ps); hold +5.5 ps | r08, 0e06475 |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +4.9 ps in func, hold +6.0 ps at FF | r09 (flow of 63f4068), r10 (ECO of 20293f5) |
-| flat timing, both netlists and both parasitics | 0 | hold met everywhere (func FF +5.6 ps); func SS setup -4.8 ps at `pair_data` inputs, whose budget counts from the mean arrival of all registers when timed flat | r10, `make check-flat-timing`, open |
-| clock arrival spread, flat, every register of the block | 100 ps | clk 92.8 ps, clk_shift0 97.2, clk_shift1 78.3, clk_shift2 86.3, clk_shift3 67.3 (SS, the worst corner) | r10, `make check-flat-clock-spread` |
-| data slew at the top | 0.32 ns | 1 pin at SS, 0.369 ns (19 pins up to 0.373 ns before the ECO) | r10, r09, open |
-| clock slew at the top, TT | 60 ps | 61.7 ps on one pin after the ECO (met in r09) | r10, open |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +15.2 ps in func, hold +7.2 ps | r12 (flow of 6d00ca6, ECO of 5a21128) |
+| flat timing, both netlists and both parasitics | 0 | hold met everywhere; func SS setup -14.9 ps (TNS -126.8) from `pair_valid[7]`, whose budget counts from the mean arrival of all registers when timed flat | r12, `make check-flat-timing`, open |
+| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 93.3 ps, clk_shift0 77.8, clk_shift1 92.3, clk_shift2 58.0, clk_shift3 66.3 | r12, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns | met, every pin (15 pins up to 0.386 ns before the ECO) | r12 |
+| clock slew at the top, TT | 60 ps | met, every clock pin | r12 |
 | tile outline and utilization | 2:1 at 60% | 101.52 x 50.76 um; 59.9% placed, 69.7% routed (the target check fails on the routed figure) | r02, r08 |
 | channels between tiles | at most 12 um | 9.72 um | r10, `scripts/check_targets.tcl` |
 | scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r09, r10, `make scan-sim` |
-| SLVT share per level | at most 35% of cells | tile 3.66%, top 0% | r08, r10, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.56%, top 6.06% | r08, r10, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (50.95 mW at SS): VDD 2.51%, VSS 2.46% (tile 2.58 and 2.12 mV plus top 13.25 and 13.38 mV); shift peak (34.88 mW): VDD 1.13%, VSS 1.23%; sign-off's own drop on r10 with the bump sources 0.79% | r10, `make ir-maps`; sign-off r10 |
+| SLVT share per level | at most 35% of cells | tile 3.66%, top 0% | r08, r12, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.56%, top 4.88% | r08, r12, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (50.90 mW at SS): VDD 2.65%, VSS 2.40% (tile 2.58 and 2.12 mV plus top 14.12 and 13.00 mV); shift peak (34.86 mW): VDD 1.18%, VSS 1.29%; sign-off's ir check passes | r12, `make ir-maps`; sign-off r12 |
 | DRC | clean | tile 0 outside the deck's stock rules (r08); top 0 outside the stock rules (r09, r10) | r08, r09, r10 |
 | LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes, 2,364 n-wells) | r08, r10 |
 
@@ -114,15 +116,15 @@ shift and capture simulation of all 32 chains on the routed netlists.
 
 Open (see `signoff/pending`):
 
-* Top sign-off (r10, after the ECO) misses one data pin's slew at SS (0.369 ns against 0.32, the scan-only
-  flop of chain 20 into tile 5) and one clock pin's slew at TT (61.7 ps against 60). Before the ECO (r09) 19
-  pins missed data slew and every clock pin met its limit.
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
   fault); `make check-wells` stands in and passes.
-* Flat timing misses func setup at SS by 4.8 ps at `pair_data` inputs (the flat port reference).
+* Flat timing misses func setup at SS by 14.9 ps from `pair_valid[7]` (the flat port reference, r12).
 * The tile's routed utilization is 69.3% against the 60% planned at placement.
-* The top's own IR drop at the functional peak is about 1.69% at 1.0 times its power, over the plan's 1.6% share;
-  the sum with the tile's drop is within the 3% limit at 1.25 times.
+* The top's own IR drop at the functional peak is about 1.79% at 1.0 times its power (r12), over the plan's 1.6%
+  share; the sum with the tile's drop, 2.65%, is within the 3% limit at 1.25 times.
+* `make signoff` ran from a clean checkout of commit 6d00ca6 (before the top ECO's setup and drive repair): both
+  levels built to GDS, the tile signed off; the top's sign-off failed slack (func SS) and clocks and was open on
+  electrical, as r12's route was before its ECO repair; it was not repeated on the final commit.
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
