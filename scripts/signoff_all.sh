@@ -39,7 +39,7 @@ signoff_step() {
     verdict=$(tail -n 1 "$out/$name.log")
     echo "$verdict"
     case "$verdict" in
-        "SIGNOFF PASS")
+        "SIGNOFF PASS"*)
             passed=$((passed + 1))
             ;;
         "SIGNOFF OPEN"*)
