@@ -101,9 +101,11 @@ if {$test} {
 
 if {$mode eq "flow"} {
   # Flat timing counts the pair ports' budgets from the mean arrival over every register, the tiles' too,
-  # which falls later than the top's own: in r10 the top alone met every port path, and flat timing missed a
-  # pair_data path by 4.8 ps. The flow times those inputs 15 ps later, so that both meet.
-  set_input_delay {*}$core_clock -max 370 $pair_inputs
+  # which falls later than the top's own. In r12 the reference was 510.7 ps at SS for the top alone and
+  # 540.7 ps flat, and with the inputs timed 15 ps later in the flow the top alone met pair_valid[7] by
+  # 15.2 ps while flat timing missed it by 14.9 ps. The flow times those inputs 35 ps later: the 30 ps
+  # between the two references and 5 ps for their change from one layout to the next.
+  set_input_delay {*}$core_clock -max 390 $pair_inputs
 
   # The delay counts from the pin, not from the tree's mean arrival, so that the bound below starts at the pin.
   set_input_delay -clock clk 0 [get_ports scan_en]
