@@ -20,6 +20,7 @@ r09    dwe_top   detailed route, GDS    0 (latch)  0         +6.2      0        
 r10    dwe_top   ECO, GDS, sign-off     0 (latch)  0         +6.0      0         0      1,825 + 8     r10
 r11    dwe_tile  sign-off rerun         0 (latch)  0         +5.5      0         0      3,346         r11
 r12    dwe_top   route, ECO, sign-off   +15.2      0         +7.2      0         0      1,804 + 8     r12
+r13    both      make signoff, empty    +18.0      0         +4.2      0         0      1,811 + 8     r13
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -29,3 +30,5 @@ is func mode at SS read by scripts/mode_timing.tcl.
 In r06 the slack is the flow's global-route estimate in its own mode; the final report stopped (PSM-0069).
 r07's hold figure is sign-off's in shift and capture at FF. From r08 on, the figures are sign-off's, the worst over
 all modes and corners, and the DRC column counts markers outside the deck's stock rules.
+r13 is one ``make signoff`` from an empty build folder; its slack and hold are the top's sign-off figures (the
+tile's equal r08's), and its area is the top's cells plus the eight tiles.

@@ -17,11 +17,10 @@ from the tile's GDS.
 The routed top after its ECO (143.7 x 491.4 um, run r12), tiles 0 to 7 from north to south between the west and east spines,
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
-**The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml --record` ends in
-SIGNOFF PASS (r08, again in r11 with the scan-path bench). `signoff run signoff/dwe_top.toml` on r12 passes 26
-checks; slack, electrical and clocks all pass, and lvs stays open on its wells item, a tool fault listed in
-`signoff/pending` (`make check-wells` stands in). The run's verdict was FAIL only on two pending rows that no
-longer matched a failure; they were removed and those checks run again (r12).
+**The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (r08,
+r11, and again in r13 with 27 checks). `signoff run signoff/dwe_top.toml` on r13 passes 29 checks; slack,
+electrical, clocks, drc and ir all pass, and lvs stays open on its wells item, a tool fault listed in
+`signoff/pending` (`make check-wells` stands in), so the verdict is SIGNOFF OPEN.
 
 ## Targets and measured results
 
@@ -31,17 +30,17 @@ longer matched a failure; they were removed and those checks run again (r12).
 | pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r10 sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, all modes and corners | r08, 0e06475 |
 | tile setup at SS and hold at FF, routed | 0 | setup met (flops +117 ps); hold +5.5 ps | r08, 0e06475 |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +15.2 ps in func, hold +7.2 ps | r12 (flow of 6d00ca6, ECO of 5a21128) |
-| flat timing, both netlists and both parasitics | 0 | hold met everywhere; func SS setup -14.9 ps (TNS -126.8) from `pair_valid[7]`, whose budget counts from the mean arrival of all registers when timed flat | r12, `make check-flat-timing`, open |
-| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 93.3 ps, clk_shift0 77.8, clk_shift1 92.3, clk_shift2 58.0, clk_shift3 66.3 | r12, `make check-flat-clock-spread` |
-| data slew at the top | 0.32 ns | met, every pin (15 pins up to 0.386 ns before the ECO) | r12 |
-| clock slew at the top, TT | 60 ps | met, every clock pin | r12 |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +18.0 ps in func, hold +4.2 ps | r13 (a629c06) |
+| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +18.0 ps, hold +4.2 ps (r12 missed func SS setup by 14.9 ps at `pair_valid[7]`) | r13 (63116c5), `make check-flat-timing` |
+| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 86.0 ps, clk_shift0 98.7, clk_shift1 63.4, clk_shift2 72.7, clk_shift3 78.1 | r13, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns | met, every pin (sign-off electrical, 19 of 19 items) | r13 |
+| clock slew at the top, TT | 60 ps | met, every clock pin (37.4 ps worst) | r13 |
 | tile outline and utilization | 2:1 at 60% | 101.52 x 50.76 um; 59.9% placed, 69.7% routed (the target check fails on the routed figure) | r02, r08 |
 | channels between tiles | at most 12 um | 9.72 um | r10, `scripts/check_targets.tcl` |
 | scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r09, r10, `make scan-sim` |
-| SLVT share per level | at most 35% of cells | tile 3.66%, top 0% | r08, r12, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.56%, top 4.88% | r08, r12, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (50.90 mW at SS): VDD 2.65%, VSS 2.40% (tile 2.58 and 2.12 mV plus top 14.12 and 13.00 mV); shift peak (34.86 mW): VDD 1.18%, VSS 1.29%; sign-off's ir check passes | r12, `make ir-maps`; sign-off r12 |
+| SLVT share per level | at most 35% of cells | tile 3.66%, top 0% | r13, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.56%, top 5.18% | r13, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (50.97 mW at SS): VDD 2.47%, VSS 2.46% (tile 2.58 and 2.12 mV plus top 13.00 and 13.38 mV); shift peak (35.41 mW): VDD 1.10%, VSS 1.23%; sign-off's ir check passes | r13, `make ir-maps`; sign-off r13 |
 | DRC | clean | tile 0 outside the deck's stock rules (r08); top 0 outside the stock rules (r09, r10) | r08, r09, r10 |
 | LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes, 2,364 n-wells) | r08, r10 |
 
@@ -100,7 +99,10 @@ flow through placement with the target check (`scripts/check_targets.tcl`) and i
 sign-off runs of both levels. It ends with a line `N passed, N failed`.
 
 `make signoff` runs everything else: both levels to GDS, `signoff run` on both with every check, and the
-project's own checks, each on the routed design and each once on its bad input (`tests/cases/`).
+project's own checks, each on the routed design and each once on its bad input (`tests/cases/`). Steps that
+read different results run side by side at fixed thread counts: the tile's sign-off and checks beside the
+top's build, then the top's sign-off beside the checks across both levels. It ends with a line `N passed, N
+open, N failed`; each step's log is in `build/release/`.
 
 ## RTL freeze
 
@@ -111,24 +113,20 @@ review finding or a failing test.
 
 Closed: RTL of every unit at full size (bench 13 of 13 items, coverage 100% of lines and branches, mutants 28 of
 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r08); both levels routed to
-GDS; the top's timing in every mode and corner by sign-off; flat clock spread within 100 ps for every clock;
+GDS; the top's timing in every mode and corner by sign-off and, flat across both levels, by `make
+check-flat-timing` (r13); flat clock spread within 100 ps for every clock;
 shift and capture simulation of all 32 chains on the routed netlists.
 
 Open (see `signoff/pending`):
 
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
   fault); `make check-wells` stands in and passes.
-* Flat timing misses func setup at SS by 14.9 ps from `pair_valid[7]` (the flat port reference, r12).
 * The tile's routed utilization is 69.3% against the 60% planned at placement.
-* The top's own IR drop at the functional peak is about 1.79% at 1.0 times its power (r12), over the plan's 1.6%
-  share; the sum with the tile's drop, 2.65%, is within the 3% limit at 1.25 times.
-* `make signoff` ran end to end from a clean checkout of commit 6d00ca6, before the top ECO's setup and drive
-  repair (6 h 47 min at 4 and 6 threads): both levels to GDS; tile SIGNOFF PASS (27 checks), which the script
-  then counted as failed because it compared the whole verdict line (fixed since, not rerun); top sign-off failed
-  slack at func SS and clocks and was open on electrical, as r12's route was before its ECO repair; the tile's
-  target check failed on utilization (listed); flat timing failed func SS setup (listed); flat clock spread
-  failed clk_shift1 at SS by 0.2 ps (100.2 ps), which r12 meets (92.3 ps); 18 other steps passed. It was not
-  repeated on the final commit.
+* The top's own IR drop at the functional peak is 1.65% (VDD) and 1.70% (VSS) at 1.0 times its power (r13),
+  over the plan's 1.6% share; the sum with the tile's drop, 2.47%, is within the 3% limit at 1.25 times.
+* `make signoff` ran end to end from an empty build folder on commit a629c06 (r13, 2 h 53 min at 6 and 8
+  threads): both levels to GDS, 21 steps passed; open, the top's sign-off on its lvs tool row; failed, the
+  tile's target check on its routed utilization (listed above).
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
