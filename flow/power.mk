@@ -40,3 +40,26 @@ ir-maps-damaged: power-activity
 	cat $(POWER_WORK)/ir_damaged.txt
 	grep -Eq '^ir: functional VDD FAIL: ' $(POWER_WORK)/ir_damaged.txt
 	grep -Eq '^ir: FAIL functional VDD [0-9.]+% against ' $(POWER_WORK)/ir_damaged.txt
+
+# GRID COMPARISON
+# An estimate for choosing the top's grid, not a check (scripts/grid_compare.tcl): the placed top with the
+# grid of GRID_PDN, a fixed load, and the bumps that the grid gives. Compare two grids by their GRID_NAME.
+GRID_PDN ?= $(CURDIR)/flow/dwe_top/pdn.tcl
+GRID_NAME ?= current
+GRID_ODB ?= $(POWER_TOP_RESULTS)/3_place.odb
+GRID_TOP_W ?= 12e-3
+GRID_TILE_W ?= 5e-3
+GRID_WORK = $(POWER_WORK)/grid/$(GRID_NAME)
+GRID_SESSION = GRID_OUT=$(GRID_WORK) GRID_ODB=$(GRID_ODB) GRID_PDN=$(GRID_PDN) GRID_TOP_W=$(GRID_TOP_W) \
+  GRID_TILE_W=$(GRID_TILE_W) GRID_TILE_LIBERTY=$(POWER_TILE_RESULTS)/dwe_tile_slow.lib \
+  GRID_SDC=$(CURDIR)/constraints/dwe_top.sdc FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 1 -exit \
+  $(CURDIR)/scripts/grid_compare.tcl
+
+.PHONY: grid-compare
+grid-compare:
+	rm -rf $(GRID_WORK) && mkdir -p $(GRID_WORK)
+	GRID_STEP=regrid $(GRID_SESSION) > $(GRID_WORK)/regrid.log 2>&1 || { tail -n 5 $(GRID_WORK)/regrid.log; exit 1; }
+	BUMP_DATABASE=$(GRID_WORK)/grid.odb BUMP_OUTPUT=$(GRID_WORK)/power.toml \
+	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/bump_sources.tcl > $(GRID_WORK)/bumps.log 2>&1
+	GRID_STEP=analyse $(GRID_SESSION) 2>&1 | tee $(GRID_WORK)/analyse.log | grep -E '^grid: |ERROR|Error'
+	grep -q '^grid: VSS worst drop' $(GRID_WORK)/analyse.log
