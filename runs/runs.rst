@@ -21,6 +21,7 @@ r10    dwe_top   ECO, GDS, sign-off     0 (latch)  0         +6.0      0        
 r11    dwe_tile  sign-off rerun         0 (latch)  0         +5.5      0         0      3,346         r11
 r12    dwe_top   route, ECO, sign-off   +15.2      0         +7.2      0         0      1,804 + 8     r12
 r13    both      make signoff, empty    +18.0      0         +4.2      0         0      1,811 + 8     r13
+r14    dwe_top   grid, make signoff     +14.8      0         +5.5      0         0      1,814 + 8     r14
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;

@@ -14,11 +14,11 @@ from the tile's GDS.
 
 <img src="doc/images/dwe_top.png" alt="dwe_top, routed" height="400">
 
-The routed top after its ECO (143.7 x 491.4 um, run r12), tiles 0 to 7 from north to south between the west and east spines,
+The routed top after its ECO (143.7 x 491.4 um, run r14), tiles 0 to 7 from north to south between the west and east spines,
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
 **The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (r08,
-r11, and again in r13 with 27 checks). `signoff run signoff/dwe_top.toml` on r13 passes 29 checks; slack,
+r11, and again in r13 with 27 checks). `signoff run signoff/dwe_top.toml` on r14 passes 29 checks; slack,
 electrical, clocks, drc and ir all pass, and lvs stays open on its wells item, a tool fault listed in
 `signoff/pending` (`make check-wells` stands in), so the verdict is SIGNOFF OPEN.
 
@@ -26,25 +26,26 @@ electrical, clocks, drc and ir all pass, and lvs stays open on its wells item, a
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r10 sign-off |
-| pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r10 sign-off |
+| throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r14 sign-off |
+| pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r14 sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, all modes and corners | r08, 0e06475 |
 | tile setup at SS and hold at FF, routed | 0 | setup met (flops +117 ps); hold +5.5 ps | r08, 0e06475 |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +18.0 ps in func, hold +4.2 ps | r13 (a629c06) |
-| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +18.0 ps, hold +4.2 ps (r12 missed func SS setup by 14.9 ps at `pair_valid[7]`) | r13 (63116c5), `make check-flat-timing` |
-| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 86.0 ps, clk_shift0 98.7, clk_shift1 63.4, clk_shift2 72.7, clk_shift3 78.1 | r13, `make check-flat-clock-spread` |
-| data slew at the top | 0.32 ns | met, every pin (sign-off electrical, 19 of 19 items) | r13 |
-| clock slew at the top, TT | 60 ps | met, every clock pin (37.4 ps worst) | r13 |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +14.8 ps in func, hold +5.5 ps | r14 (4255588) |
+| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +14.8 ps, hold +5.5 ps (r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r14 (4255588), `make check-flat-timing` |
+| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 88.4 ps, clk_shift0 97.0, clk_shift1 61.6, clk_shift2 63.7, clk_shift3 57.9 | r14, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns | met, every pin (sign-off electrical, 19 of 19 items) | r14 |
+| clock slew at the top, TT | 60 ps | met, every clock pin (37.7 ps worst) | r14 |
 | tile outline and utilization | 2:1 at 60% | 101.52 x 50.76 um; 59.9% placed, 69.7% routed (the target check fails on the routed figure) | r02, r08 |
-| channels between tiles | at most 12 um | 9.72 um | r10, `scripts/check_targets.tcl` |
-| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r09, r10, `make scan-sim` |
-| SLVT share per level | at most 35% of cells | tile 3.66%, top 0% | r13, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.56%, top 5.18% | r13, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (50.97 mW at SS): VDD 2.47%, VSS 2.46% (tile 2.58 and 2.12 mV plus top 13.00 and 13.38 mV); shift peak (35.41 mW): VDD 1.10%, VSS 1.23%; sign-off's ir check passes | r13, `make ir-maps`; sign-off r13 |
-| DRC | clean | tile 0 outside the deck's stock rules (r08); top 0 outside the stock rules (r09, r10) | r08, r09, r10 |
-| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes, 2,364 n-wells) | r08, r10 |
+| channels between tiles | at most 12 um | 9.72 um | r14, `scripts/check_targets.tcl` (15 of 15) |
+| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r14, `make scan-sim` |
+| SLVT share per level | at most 35% of cells | tile 3.66%, top 0% | r14, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.56%, top 5.22% | r14, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (50.96 mW at SS): VDD 1.88%, VSS 1.87% (tile 2.58 and 2.12 mV plus top 9.26 and 9.64 mV); shift peak (35.41 mW): VDD 0.90%, VSS 0.99%; sign-off's ir check passes | r14, `make ir-maps`; sign-off r14 |
+| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.18%, VSS 1.22% (r13: 1.65% and 1.70%, before the denser upper grid) | r14, `make ir-maps` |
+| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r14 (both levels' sign-off) |
+| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r14 |
 
-The map of the functional peak's VDD drop on r10, made by `scripts/ir_maps.py`, is
+The map of the functional peak's VDD drop on r14, made by `scripts/ir_maps.py`, is
 `doc/images/ir_functional_vdd.png`.
 
 ## Size
@@ -122,11 +123,11 @@ Open (see `signoff/pending`):
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
   fault); `make check-wells` stands in and passes.
 * The tile's routed utilization is 69.3% against the 60% planned at placement.
-* The top's own IR drop at the functional peak is 1.65% (VDD) and 1.70% (VSS) at 1.0 times its power (r13),
-  over the plan's 1.6% share; the sum with the tile's drop, 2.47%, is within the 3% limit at 1.25 times.
 * `make signoff` ran end to end from an empty build folder on commit a629c06 (r13, 2 h 53 min at 6 and 8
   threads): both levels to GDS, 21 steps passed; open, the top's sign-off on its lvs tool row; failed, the
-  tile's target check on its routed utilization (listed above).
+  tile's target check on its routed utilization (listed above). On 4255588, the grid change, it ran again with
+  the tile current and the top rebuilt from synthesis beforehand by `make top` (r14): the same 21, 1 and 1.
+  Neither run started from a fresh clone of the final commit, whose later changes are records and documents.
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
