@@ -17,17 +17,17 @@ dwe_tile,wire_length_um,83642
 dwe_top,bench_cycles,18162
 dwe_top,bench_latency_cycles,9
 dwe_top,bench_pairs_per_cycle,8
-dwe_top,cell_area_um2,1804.11
+dwe_top,cell_area_um2,1813.52
 dwe_top,core_area_um2,67104.1
 dwe_top,die_area_um2,70611.2
 dwe_top,excepted_endpoints,1854
 dwe_top,exceptions,22
-dwe_top,hold_slack_ns,0.007161
+dwe_top,hold_slack_ns,0.005475
 dwe_top,max_delays_ns,15.8889
 dwe_top,period_ns,0.8889
-dwe_top,power_mw,23.2598
+dwe_top,power_mw,23.3151
 dwe_top,setup_slack_ns,0
 dwe_top,synth_cells,9399
 dwe_top,throughput_gpairs_per_s,9
 dwe_top,timed_endpoints,14036
-dwe_top,wire_length_um,170162
+dwe_top,wire_length_um,170262
