@@ -46,10 +46,14 @@ capture-sim-tile:
 	python3 scripts/shift_sim.py --mode capture --level tile --netlist $(SHIFT_TILE_NETLIST) \
 	  --chains $(SHIFT_TILE_CHAINS) --out $(SHIFT_WORK)/tile_capture --seed $(SHIFT_SEED) --threads $(SHIFT_THREADS)
 
-# A tile flop whose scan enable is tied high still shifts, so the capture simulation must fail on its chain 1
-# alone, for a flop that took its scan input instead of its D.
+# A tile flop whose scan enable is tied high still shifts, so the capture simulation must fail on its chain
+# alone, for a flop that took its scan input instead of its D. Chains are stitched by location, so the chain
+# that holds t1_valid is read from the chain order file.
 capture-sim-tile-damaged:
 	mkdir -p $(SHIFT_WORK)
+	chain=$$(awk 'NR > 1 && $$3 ~ /^t1_valid[$$]/ {print $$1}' $(SHIFT_TILE_CHAINS)); \
+	  case "$$chain" in [0-3]) ;; *) echo "capture: no single chain of t1_valid in $(SHIFT_TILE_CHAINS)"; exit 1 ;; esac; \
+	  echo "$$chain" > $(SHIFT_WORK)/tile_capture_damaged_chain.txt
 	ODB=$(SHIFT_TILE_ODB) NETLIST=$(SHIFT_WORK)/dwe_tile_tied.v \
 	  openroad -no_splash -threads $(SHIFT_THREADS) -exit tests/cases/tie_scan_enable.tcl
 	if python3 scripts/shift_sim.py --mode capture --level tile --netlist $(SHIFT_WORK)/dwe_tile_tied.v \
@@ -59,9 +63,11 @@ capture-sim-tile-damaged:
 	  exit 1; \
 	fi
 	cat $(SHIFT_WORK)/tile_capture_damaged.txt
-	grep -q '^capture: chain 1 FAIL' $(SHIFT_WORK)/tile_capture_damaged.txt
-	grep -q '^capture: chain 1 position .* captured .* its D was' $(SHIFT_WORK)/tile_capture_damaged.txt
-	test $$(grep -c '^capture: chain [023] PASS' $(SHIFT_WORK)/tile_capture_damaged.txt) -eq 3
+	chain=$$(cat $(SHIFT_WORK)/tile_capture_damaged_chain.txt); \
+	  grep -q "^capture: chain $$chain FAIL" $(SHIFT_WORK)/tile_capture_damaged.txt && \
+	  grep -q "^capture: chain $$chain position .* captured .* its D was" $(SHIFT_WORK)/tile_capture_damaged.txt && \
+	  test $$(grep -c '^capture: chain [0-3] PASS' $(SHIFT_WORK)/tile_capture_damaged.txt) -eq 3 && \
+	  ! grep -q "^capture: chain $$chain PASS" $(SHIFT_WORK)/tile_capture_damaged.txt
 
 capture-sim-top:
 	python3 scripts/shift_sim.py --mode capture --level top $(SHIFT_TOP_INPUTS) \

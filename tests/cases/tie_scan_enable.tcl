@@ -1,5 +1,5 @@
-# Writes a tile netlist in which the scan enable of t1_valid, on chain 1, is tied high. The flop still shifts,
-# but in capture it takes its scan input instead of its D, so the capture simulation must fail on chain 1.
+# Writes a tile netlist in which the scan enable of t1_valid is tied high. The flop still shifts, but in capture
+# it takes its scan input instead of its D, so the capture simulation must fail on the chain that holds it.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
