@@ -22,6 +22,8 @@ r11    dwe_tile  sign-off rerun         0 (latch)  0         +5.5      0        
 r12    dwe_top   route, ECO, sign-off   +15.2      0         +7.2      0         0      1,804 + 8     r12
 r13    both      make signoff, empty    +18.0      0         +4.2      0         0      1,811 + 8     r13
 r14    dwe_top   grid, make signoff     +14.8      0         +5.5      0         0      1,814 + 8     r14
+r15    both      make signoff, clone    +14.8      0         +5.5      0         0      1,814 + 8     r15
+r16    both      tile at 56%, signoff   +49.0      0         +5.6      0         0      1,858 + 8     r16
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -33,3 +35,6 @@ r07's hold figure is sign-off's in shift and capture at FF. From r08 on, the fig
 all modes and corners, and the DRC column counts markers outside the deck's stock rules.
 r13 is one ``make signoff`` from an empty build folder; its slack and hold are the top's sign-off figures (the
 tile's equal r08's), and its area is the top's cells plus the eight tiles.
+r15 repeats r13 and r14 from a fresh clone on a new machine. r16 sized the tile at 56% on a branch that did
+not land: its top breaks the data slew limit on two pins (0.326 ns against 0.32), which the table's columns
+do not show.
