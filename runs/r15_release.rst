@@ -24,9 +24,9 @@ IR maps, 1.25 times each peak  functional VDD 1.88%, VSS 1.87% (tile 2.58 and 2.
                                9.64 mV); shift VDD 0.90%, VSS 0.99%: r14's figures
 =============================  ===========================================================================
 
-The run ended ``21 passed, 1 open, 1 failed``, as r13 and r14: open, the top's sign-off (lvs, the tool row); failed, the tile's target check on
-its routed utilization (listed). Every figure equals r13's for the tile and r14's for the top, so the build
-repeats from the committed files on a new machine.
+The run ended ``21 passed, 1 open, 1 failed``, as r13 and r14: open, the top's sign-off (lvs, the tool row);
+failed, the tile's target check on its routed utilization (listed). Every figure equals r13's for the tile and
+r14's for the top, so the build repeats from the committed files on a new machine.
 
 After the run, the tile's damaged capture check was changed to read the damaged chain from the chain order
 file (commit 4447108, see r16) and run again on this run's tile: ``t1_valid`` lies on chain 1 here, chain 1

@@ -21,8 +21,9 @@ tile route and ECO             0 violations; 21,659 instances, 3,329.9 um2 of ce
                                (r08: 21,891, 3,346.3 um2, 69.3%); the target check passes, 15 of 15
 tile cells                     SLVT 3.68%; hold buffers 7.11% of cell area (r08: 7.56%)
 tile sign-off                  every check passes but ``record``, whose core and die areas differ from the
-                               recorded r08 figures; ``signoff run --record`` on the same results (in the run's clone; its figures did not land) read
-                               SIGNOFF PASS, 26 checks: setup met, hold +4.4 ps, power 2.32 mW
+                               recorded r08 figures; ``signoff run --record`` on the same results, in the
+                               run's clone (its figures did not land), read SIGNOFF PASS, 26 checks: setup
+                               met, hold +4.4 ps, power 2.32 mW
 top die                        146.93 x 493.02 um (r14: 143.69 x 491.40); channels 8.10 um; targets 15 of 15
 top global route               overflow 0, 193,476 um; flow's estimate -2.2 ps at a scan entry that only the
                                flow mode times
@@ -37,7 +38,7 @@ Top sign-off (``signoff run signoff/dwe_top.toml``, every check): SIGNOFF FAIL, 
   ``crossbar.output_register[7].registered`` (bits 1 and 24) into tile 7's ``in_pair`` pins. The flow's ECO
   upsizes a driver only when its extracted slew before the ECO's reroute is over 256 ps, and the reroute of the
   whole top then took these two over. The worst load at SS, 11.8 fF, is on another pin; the cause of these
-  two slews was not found in this session.
+  two slews has not been found.
 * ``record`` fails on the top's cell, core and die areas, which differ from r14's by design.
 * ``lvs`` stays open on the tool row: the wells item now counts 744 tile n-wells as untapped (93 a tile).
 * Slack 54 of 54: func setup at SS +49.0 ps, hold +5.6 ps; clock slew 49.0 ps at TT; DRC passes (0 markers
@@ -61,5 +62,5 @@ check (before its fix) and the top's sign-off (``electrical`` and ``record``).
 
 Decision. The change meets the utilization target at placement and after routing, but the top it gives
 breaks the data slew limit on two pins and leaves the flat clock spread 1.2 ps inside its limit. It is not
-landed: the top's slew needs a fix in its ECO and a new sign-off run, which did not fit in this session.
+landed: the top's slew needs a fix in its ECO and a new sign-off run, which are not done.
 The tile's routed utilization stays listed in ``signoff/pending``.
