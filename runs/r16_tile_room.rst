@@ -37,8 +37,11 @@ Top sign-off (``signoff run signoff/dwe_top.toml``, every check): SIGNOFF FAIL, 
   ``_13862_/Y`` (INVx3) at 0.3262 ns and ``_13839_/Y`` (INVx2) at 0.3259 ns. Both drive a bit of
   ``crossbar.output_register[7].registered`` (bits 1 and 24) into tile 7's ``in_pair`` pins. The flow's ECO
   upsizes a driver only when its extracted slew before the ECO's reroute is over 256 ps, and the reroute of the
-  whole top then took these two over. The worst load at SS, 11.8 fF, is on another pin; the cause of these
-  two slews has not been found.
+  whole top then took these two over. Read afterwards with OpenSTA on sign-off's database and SS parasitics:
+  both registers and their inverters sit at the middle of the west spine (y = 233.6 and 193.1 um), as the plan
+  puts the crossbar, and each net runs unbuffered to tile 7's pins at the south end, with 58.4 fF (INVx3) and
+  39.1 fF (INVx2) of load; the slew at the tile pins is 512 and 418 ps. The next step is to buffer or upsize
+  the longest crossbar hops in the top's ECO before its reroute, then run the top's sign-off again.
 * ``record`` fails on the top's cell, core and die areas, which differ from r14's by design.
 * ``lvs`` stays open on the tool row: the wells item now counts 744 tile n-wells as untapped (93 a tile).
 * Slack 54 of 54: func setup at SS +49.0 ps, hold +5.6 ps; clock slew 49.0 ps at TT; DRC passes (0 markers
