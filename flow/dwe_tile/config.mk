@@ -41,8 +41,11 @@ export SYNTH_REPEATABLE_BUILD = 1
 export POST_SYNTH_TCL = $(TILE_FLOW)/synth_checks.tcl
 
 # FLOORPLAN
-# the core is sized from the synthesized cells in the floorplan hook
-export TILE_UTILIZATION = 0.60
+# The core is sized from the synthesized cells, scan flops counted, in the floorplan hook. Taps, the clock
+# tree and hold repair then add about 9 points: sized at 60%, the tile was 59.9% placed and 69.3% routed
+# (r02, r08). Sized at 56%, it stays near 60% through placement and routing, and at about 52.4 um it is
+# still short enough for the top's tile pitch of 60.48 um, so the top keeps its height.
+export TILE_UTILIZATION = 0.56
 export TILE_ASPECT = 2.0
 export TILE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
@@ -55,7 +58,7 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 # a little above the utilization, so that the placer spreads the cells over the whole core
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = 0.61
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/place_checks.tcl
 
