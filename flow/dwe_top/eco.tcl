@@ -106,6 +106,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# DRIVE STRENGTH
+# Design repair left nets near the slew limit as they were (r12: it found 84 within 20% of the limit and
+# repaired 52). The full reroute below then changes each long net's neighbours, and with them its coupling
+# capacitance: in r16 a 230 um crossbar net from the middle of the west spine to tile 7 kept its resistance
+# (2.93 kOhm) while its wire capacitance rose from 32.2 to 57.8 fF, so its INVx3 went from 181 ps before the
+# reroute to 326 ps at sign-off (SS), over the kit's 320 ps output limit. The driver of each extracted signal
+# net over 320 ps divided by that factor of 1.8, that is 176 ps, at either corner takes at least twice its drive
+# strength. The buffers that design repair added here were sized without wire parasitics, and one of them
+# reached 0.33 ns once routed (r12), so they take it too. The sizing comes ahead of timing repair, so that hold
+# repair sees the faster drivers.
+set upsized [upsize_drivers 176 $design_buffers]
+puts "drivers upsized: [llength $upsized]"
+
 # SETUP AND HOLD
 # Routing took a crossbar register 9.4 ps past the setup limit at SS (r12), where repair at global route had
 # left it near zero, so setup repair aims 10 ps beyond the limit. Hold repair then restores what the sizing
@@ -120,15 +133,6 @@ repair_timing -hold -hold_margin 2 -verbose
 set_case_analysis 0 [get_ports test_mode]
 set_dont_use $hold_cell
 eco_report repaired
-
-# DRIVE STRENGTH
-# Design repair left nets near the slew limit as they were (r12: it found 84 within 20% of the limit and
-# repaired 52), and the reroute then took one of them from 0.26 to 0.36 ns at SS. The driver of each extracted
-# signal net over 80% of the kit's 320 ps output limit at either corner takes at least twice its drive
-# strength. The buffers that design repair added here were sized without wire parasitics, and one of them
-# reached 0.33 ns once routed, so they take it too.
-set upsized [upsize_drivers 256 $design_buffers]
-puts "drivers upsized: [llength $upsized]"
 
 # LEGALIZATION
 set held {}
