@@ -409,6 +409,10 @@ Measured sizes
   16.09 um (r04). Row 0 then lay on the die edge without its ground rail, so the core now stops 8.64 um, one
   step of that grid, short of the north and south edges, and the die is 143.69 x 491.40 um (r07).
 * The tile chains hold 1,222 or 1,223 flops, and the 32 block chains 1,287 or 1,288 (r04).
+* Sized at 60% of its synthesized cells, the tile was 69.3% full after routing (r08): taps, the clock tree and
+  hold repair add about 9 points. It is therefore sized at 56%: 104.76 x 52.38 um (core 102.60 x 50.22 um),
+  55.7% after placement and 64.6% with 21,659 instances after routing and its ECO (r16). At 52.38 um it still
+  fits the tile pitch of 60.48 um, so the channels are 8.10 um and the die is 146.93 x 493.02 um (r16, r17).
 
 The subsections below keep the planned derivation.
 

@@ -67,3 +67,6 @@ Decision. The change meets the utilization target at placement and after routing
 breaks the data slew limit on two pins and leaves the flat clock spread 1.2 ps inside its limit. It is not
 landed: the top's slew needs a fix in its ECO and a new sign-off run, which are not done.
 The tile's routed utilization stays listed in ``signoff/pending``.
+
+Follow-up: r17 (``runs/r17_slew_eco.rst``) traced the two slew misses to the ECO's reroute and changed the
+ECO's driver sizing; with it the top meets the slew limit, and the sizing of this run landed with it.

@@ -1,32 +1,32 @@
 [power]
 sources.VDD = [
-  ["M9", 69.880, 45.700],
-  ["M9", 18.680, 95.700],
-  ["M9", 121.080, 95.700],
-  ["M9", 69.880, 145.700],
-  ["M9", 18.680, 195.700],
-  ["M9", 121.080, 195.700],
-  ["M9", 69.880, 245.700],
-  ["M9", 18.680, 295.700],
-  ["M9", 121.080, 295.700],
-  ["M9", 69.880, 345.700],
-  ["M9", 18.680, 395.700],
-  ["M9", 121.080, 395.700],
-  ["M9", 69.880, 445.700],
+  ["M9", 76.280, 46.510],
+  ["M9", 25.080, 96.510],
+  ["M9", 121.080, 96.510],
+  ["M9", 76.280, 146.510],
+  ["M9", 25.080, 196.510],
+  ["M9", 121.080, 196.510],
+  ["M9", 76.280, 246.510],
+  ["M9", 25.080, 296.510],
+  ["M9", 121.080, 296.510],
+  ["M9", 76.280, 346.510],
+  ["M9", 25.080, 396.510],
+  ["M9", 121.080, 396.510],
+  ["M9", 76.280, 446.510],
 ]
 sources.VSS = [
-  ["M9", 21.880, 45.700],
-  ["M9", 124.280, 45.700],
-  ["M9", 73.080, 95.700],
-  ["M9", 21.880, 145.700],
-  ["M9", 124.280, 145.700],
-  ["M9", 73.080, 195.700],
-  ["M9", 21.880, 245.700],
-  ["M9", 124.280, 245.700],
-  ["M9", 73.080, 295.700],
-  ["M9", 21.880, 345.700],
-  ["M9", 124.280, 345.700],
-  ["M9", 73.080, 395.700],
-  ["M9", 21.880, 445.700],
-  ["M9", 124.280, 445.700],
+  ["M9", 21.880, 46.510],
+  ["M9", 124.280, 46.510],
+  ["M9", 73.080, 96.510],
+  ["M9", 21.880, 146.510],
+  ["M9", 124.280, 146.510],
+  ["M9", 73.080, 196.510],
+  ["M9", 21.880, 246.510],
+  ["M9", 124.280, 246.510],
+  ["M9", 73.080, 296.510],
+  ["M9", 21.880, 346.510],
+  ["M9", 124.280, 346.510],
+  ["M9", 73.080, 396.510],
+  ["M9", 21.880, 446.510],
+  ["M9", 124.280, 446.510],
 ]

@@ -9,51 +9,53 @@ is ASAP7 at 1.125 GHz (888.9 ps), with staggered-clock scan in the func, shift a
 
 ![dwe_tile, routed, M3 to M6](doc/images/dwe_tile.png)
 
-The routed tile after its ECO (101.5 x 50.8 um, run r08), M3 to M6 shown, made by `scripts/layout_picture.py`
+The routed tile after its ECO (104.8 x 52.4 um, run r16), M3 to M6 shown, made by `scripts/layout_picture.py`
 from the tile's GDS.
 
 <img src="doc/images/dwe_top.png" alt="dwe_top, routed" height="400">
 
-The routed top after its ECO (143.7 x 491.4 um, run r14), tiles 0 to 7 from north to south between the west and east spines,
+The routed top after its ECO (146.9 x 493.0 um, run r17), tiles 0 to 7 from north to south between the west and east spines,
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
-**The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (r08,
-r11, and again in r13 and r15 with 27 checks). `signoff run signoff/dwe_top.toml` on r14 passes 29 checks; slack,
-electrical, clocks, drc and ir all pass, and lvs stays open on its wells item, a tool fault listed in
+**The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (sized at
+56%: r17 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml` on r17 passes
+28 checks; slack, electrical, clocks, drc and ir all pass, record failed only on the areas that the tile's
+sizing changed until `--record` rewrote them, and lvs stays open on its wells item, a tool fault listed in
 `signoff/pending` (`make check-wells` stands in), so the verdict is SIGNOFF OPEN.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r14 sign-off |
-| pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r14 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, all modes and corners | r08, 0e06475 |
-| tile setup at SS and hold at FF, routed | 0 | setup met (flops +117 ps); hold +5.5 ps | r08, 0e06475 |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +14.8 ps in func, hold +5.5 ps | r14 (4255588) |
-| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +14.8 ps, hold +5.5 ps (r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r14 (4255588), `make check-flat-timing` |
-| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 88.4 ps, clk_shift0 97.0, clk_shift1 61.6, clk_shift2 63.7, clk_shift3 57.9 | r14, `make check-flat-clock-spread` |
-| data slew at the top | 0.32 ns | met, every pin (sign-off electrical, 19 of 19 items) | r14 |
-| clock slew at the top, TT | 60 ps | met, every clock pin (37.7 ps worst) | r14 |
-| tile outline and utilization | 2:1 at 60% | 101.52 x 50.76 um; 59.9% placed, 69.3% routed (the target check fails on the routed figure) | r02, r08, r15 |
-| channels between tiles | at most 12 um | 9.72 um | r14, `scripts/check_targets.tcl` (15 of 15) |
-| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r14, `make scan-sim` |
-| SLVT share per level | at most 35% of cells | tile 3.66%, top 0% | r14, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.56%, top 5.22% | r14, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (50.96 mW at SS): VDD 1.88%, VSS 1.87% (tile 2.58 and 2.12 mV plus top 9.26 and 9.64 mV); shift peak (35.41 mW): VDD 0.90%, VSS 0.99%; sign-off's ir check passes | r14, `make ir-maps`; sign-off r14 |
-| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.18%, VSS 1.22% (r13: 1.65% and 1.70%, before the denser upper grid) | r14, `make ir-maps` |
-| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r14 (both levels' sign-off) |
-| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r14 |
+| throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r17 sign-off |
+| pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r17 sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072) |
+| tile setup at SS and hold at FF, routed | 0 | setup met (sign-off slack); hold +4.4 ps | r16, r17 (bbf5072) |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +48.3 ps in func, hold +5.5 ps | r17 (bbf5072) |
+| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +30.3 ps, hold +5.5 ps (r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r17 (bbf5072), `make check-flat-timing` |
+| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 96.2 ps, clk_shift0 90.0, clk_shift1 71.7, clk_shift2 52.3, clk_shift3 63.6 | r17, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns | met, every pin (sign-off electrical, 19 of 19 items); worst 293.5 ps at SS (r16 missed on two pins, 0.326 ns) | r17 |
+| clock slew at the top, TT | 60 ps | met, every clock pin (48.6 ps worst) | r17 |
+| tile outline and utilization | 2:1 at 60% | 104.76 x 52.38 um; 55.7% placed, 64.6% routed (sized at 60% in r08 to r15: 59.9% placed, 69.3% routed, which the target check failed) | r16, r17, `scripts/check_targets.tcl` (15 of 15) |
+| channels between tiles | at most 12 um | 8.10 um | r17, `scripts/check_targets.tcl` (15 of 15) |
+| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r17, `make scan-sim` |
+| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r17, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.11%, top 7.11% | r17, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.20 mW at SS): VDD 2.24%, VSS 1.94% (tile 2.98 and 2.83 mV plus top 11.15 and 9.41 mV); shift peak (35.59 mW): VDD 1.03%, VSS 1.05%; sign-off's ir check passes | r17, `make ir-maps`; sign-off r17 |
+| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.42%, VSS 1.19% (8.92 and 7.53 mV; r14, with the tile sized at 60%: 1.18% and 1.22%; r13, before the denser upper grid: 1.65% and 1.70%) | r17, `make ir-maps` |
+| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r17 (both levels' sign-off) |
+| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r17 |
 
-The map of the functional peak's VDD drop on r14, made by `scripts/ir_maps.py`, is
+The map of the functional peak's VDD drop on r17, made by `scripts/ir_maps.py`, is
 `doc/images/ir_functional_vdd.png`.
 
 ## Size
 
 The first synthesis at DEPTH 32 gave about 10,200 cells per tile against a planned 27,000, and no DEPTH in the
 allowed range of 24 to 40 comes within 10%. DEPTH is therefore 40, the nearest, and the corrected planned size
-is the measured one: 21,891 placed instances per tile after routing and its ECO (r08), and 11,592 standard cells
-of the top's own after routing (r09), about 187,000 in all with taps instead of 233,000 (runs r01 to r09).
+is the measured one: 21,659 placed instances per tile after routing and its ECO (r16; 21,891 when sized at
+60%, r08), and 11,869 cells of the top's own after routing and its ECO (r17), about 185,000 in all with taps
+instead of 233,000 (runs r01 to r17).
 Nothing was padded or cut.
 
 ## Layout of the repository
@@ -113,25 +115,28 @@ review finding or a failing test.
 ## Status
 
 Closed: RTL of every unit at full size (bench 13 of 13 items, coverage 100% of lines and branches, mutants 28 of
-30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r08); both levels routed to
-GDS; the top's timing in every mode and corner by sign-off and, flat across both levels, by `make
-check-flat-timing` (r13); flat clock spread within 100 ps for every clock;
-shift and capture simulation of all 32 chains on the routed netlists.
+30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17); both levels
+routed to GDS; the top's timing in every mode and corner by sign-off and, flat across both levels, by `make
+check-flat-timing` (r17); flat clock spread within 100 ps for every clock; the tile's utilization near 60%
+placed and routed (r16); shift and capture simulation of all 32 chains on the routed netlists.
 
 Open (see `signoff/pending`):
 
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
   fault); `make check-wells` stands in and passes.
-* The tile's routed utilization is 69.3% against the 60% planned at placement. A tile sized at 56% of its
-  synthesized cells held 55.7% placed and 64.6% routed and met timing, but the top built on it broke the
-  0.32 ns data slew limit on two pins by 6 ps (r16), so that sizing has not landed.
-* `make signoff` ran end to end from an empty build folder on commit a629c06 (r13, 2 h 53 min at 6 and 8
-  threads): both levels to GDS, 21 steps passed; open, the top's sign-off on its lvs tool row; failed, the
-  tile's target check on its routed utilization (listed above). On 4255588, the grid change, it ran again with
-  the tile current and the top rebuilt from synthesis beforehand by `make top` (r14): the same 21, 1 and 1.
-  On a new machine it ran from a fresh clone of c017f12 (r15) and gave the same 21, 1 and 1, with every figure equal to
-  r13's for the tile and r14's for the top. The commits after c017f12 change records and documents, and the
-  tile's damaged capture check, which was run again on r15's tile and passes.
+
+Weakness: the top's ECO routes every signal net again, and the new neighbours can double a long crossbar
+net's wire capacitance at the same route (r17: 17.3 to 34.4 fF on one net spanning 134 um). The ECO sizes drivers for a
+factor of 1.8 (r16's largest), so the worst data pin is 293.5 ps at SS, 26.5 ps inside the limit, and a later
+change could break it again; sign-off's `electrical` check would show it (runs/r17_slew_eco.rst).
+
+`make signoff` history: it ran end to end from an empty build folder on commit a629c06 (r13, 2 h 53 min at 6
+and 8 threads): 21 steps passed; open, the top's sign-off on its lvs tool row; failed, the tile's target check
+on its routed utilization, which the tile sized at 56% now meets. On 4255588 it ran with the top rebuilt from
+synthesis beforehand (r14), and on a new machine from a fresh clone of c017f12 (r15): the same 21, 1 and 1,
+every figure equal. The tile sized at 56% ran from a fresh clone (r16), and with the top's ECO changed, in the
+same folder from the top's ECO on (r17): 22 passed, 0 open, 1 failed, the failure being the top's sign-off on
+`record` against r15's figures, which `signoff run --record` then rewrote (SIGNOFF OPEN, lvs on the tool row).
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
