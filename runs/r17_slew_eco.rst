@@ -17,8 +17,8 @@ net, driver                         before the ECO's reroute    at sign-off
 
 The resistance stays, so the route keeps its length and layers; the capacitance grows because the ECO routes
 every signal net of the top again, and each long net on the west spine gets new neighbours. Over the drivers
-above 150 ps both before and after, the reroute raised the slew by up to 1.80 times (r16). The ECO upsized only drivers over 256 ps
-before the reroute, so these two, at 181 and 224 ps, kept their cells.
+above 150 ps both before and after, the reroute raised the slew by up to 1.80 times (r16). The ECO upsized
+only drivers over 256 ps before the reroute, so these two, at 181 and 224 ps, kept their cells.
 
 Change (commit bbf5072, on the tile sizing of r16, commit 5f02db6): in ``flow/dwe_top/eco.tcl`` the driver of
 each extracted signal net over 176 ps (the 320 ps limit over that factor of 1.8) takes at least twice its drive
@@ -66,9 +66,9 @@ The run ended ``22 passed, 0 open, 1 failed`` at 10:26 (2 h 05 min): the one fai
 check among them.
 
 Weakness found. The factor of 1.8 is r16's largest, not a bound: in r17 the reroute doubled the wire
-capacitance of ``crossbar.output_register[1].registered[35]`` (134 um, 17.3 to 34.4 fF at the same route),
-whose INVx2 went from under 150 ps to 293.5 ps, 26.5 ps inside the limit. Long crossbar nets on the west spine
-can so break the limit again after a change that moves the reroute; the sign-off's ``electrical`` check
+capacitance of ``crossbar.output_register[1].registered[35]`` (spanning 134 um; 2.87 to 2.89 kOhm, and 17.3
+to 34.4 fF), whose INVx2 went from under 150 ps to 293.5 ps, 26.5 ps inside the limit. Long crossbar nets on
+the west spine can so break the limit again after a change that moves the reroute; the sign-off's ``electrical`` check
 catches it. The cause is the full reroute; buffering the crossbar's long hops, or keeping the wires of nets
 that the ECO does not touch, would remove it, and neither is done.
 

@@ -126,8 +126,8 @@ Open (see `signoff/pending`):
   fault); `make check-wells` stands in and passes.
 
 Weakness: the top's ECO routes every signal net again, and the new neighbours can double a long crossbar
-net's wire capacitance at the same route (r17: 17.3 to 34.4 fF on one net spanning 134 um). The ECO sizes drivers for a
-factor of 1.8 (r16's largest), so the worst data pin is 293.5 ps at SS, 26.5 ps inside the limit, and a later
+net's wire capacitance at nearly the same resistance (r17: 17.3 to 34.4 fF on one net spanning 134 um). The
+ECO sizes drivers for a factor of 1.8 (r16's largest), so the worst data pin is 293.5 ps at SS, 26.5 ps inside the limit, and a later
 change could break it again; sign-off's `electrical` check would show it (runs/r17_slew_eco.rst).
 
 `make signoff` history: it ran end to end from an empty build folder on commit a629c06 (r13, 2 h 53 min at 6
