@@ -49,7 +49,8 @@ TOP_PLACE_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_SCAN_CHAINS)) \
 TOP_CTS_INPUTS := $(TOP_CONFIG) $(addprefix flow/dwe_top/,cts_setup.tcl scan_crossings.tcl cts.tcl)
 TOP_ROUTE_INPUTS := $(TOP_CONFIG)
 TOP_FINISH_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_GDS)) $(addprefix flow/dwe_top/,final_report.tcl final_timing.tcl)
-TOP_ECO_INPUTS := $(TOP_CONFIG) flow/common/eco_parasitics.tcl flow/dwe_top/eco.tcl
+TOP_ECO_INPUTS := $(TOP_CONFIG) flow/common/eco_parasitics.tcl \
+  $(addprefix flow/dwe_top/,eco_lib.tcl eco.tcl eco_extract.tcl eco_slew.tcl)
 
 # each stage with the stages after it, whose outputs a rebuild removes
 TOP_LATER_synth := synth floorplan place cts route finish eco
@@ -88,7 +89,8 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-bumps top clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-bumps top clean-top \
+  check-eco-slew-damaged
 
 # Synthesis compares the canonical RTLIL that Yosys reads from the sources, so only files that the top
 # elaborates count.
@@ -112,10 +114,27 @@ top-finish: top-route
 	$(call top_stage,finish,route,$(TOP_FINISH_INPUTS),$(TOP_ORFS) do-finish do-gds)
 
 # The ECO repairs the last slew, setup and hold misses on the routed database, with its parasitics extracted
-# beforehand, into the file that the finish report reads, and the finish report and the GDS are then written
-# again from it.
+# beforehand, into the file that the finish report reads. Its slew passes then check the routed result with
+# its own extraction, and repair and route again where a pin is near the slew limit; the last pass only
+# checks. The finish report and the GDS are then written again from the result.
+TOP_SLEW_PASSES := 3
+top_slew_pass = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract_$(1) && \
+  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_slew.tcl ECO_SLEW_PASS=$(1) ECO_SLEW_PASSES=$(TOP_SLEW_PASSES) \
+  RUN_LOG_NAME_STEM=6_eco_slew_$(1)
 top-eco: top-finish
-	$(call top_stage,eco,finish,$(TOP_ECO_INPUTS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco.tcl RUN_LOG_NAME_STEM=6_eco && $(TOP_ORFS) do-6_report do-gds)
+	$(call top_stage,eco,finish,$(TOP_ECO_INPUTS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco.tcl RUN_LOG_NAME_STEM=6_eco && $(foreach pass,$(shell seq $(TOP_SLEW_PASSES)),$(call top_slew_pass,$(pass)) && ) $(TOP_ORFS) do-6_report do-gds)
+
+# The slew pass's check must fail on a bad input: the routed result with the driver of its longest signal net
+# given the weakest cell of its family, checked in a work folder of its own by a single pass, which only
+# checks.
+TOP_SLEW_SELFTEST := $(CURDIR)/build/checks/eco_slew
+TOP_SLEW_SELFTEST_RESULTS := $(TOP_SLEW_SELFTEST)/results/asap7/dwe_top/base
+check-eco-slew-damaged:
+	rm -rf $(TOP_SLEW_SELFTEST) && mkdir -p $(TOP_SLEW_SELFTEST_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_SLEW_SELFTEST_RESULTS)/
+	DAMAGE_IN=$(TOP_RESULTS)/6_1_fill.odb DAMAGE_OUT=$(TOP_SLEW_SELFTEST_RESULTS)/6_1_fill.odb \
+	  openroad -no_splash -exit -threads 2 tests/cases/weaken_long_driver.tcl
+	$(call check_must_fail,eco_slew,$(TOP_ORFS) WORK_HOME=$(TOP_SLEW_SELFTEST) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract_damaged && $(TOP_ORFS) WORK_HOME=$(TOP_SLEW_SELFTEST) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_slew.tcl ECO_SLEW_PASS=1 ECO_SLEW_PASSES=1 RUN_LOG_NAME_STEM=6_eco_slew_damaged,ECO: [0-9]+ pins over 288 ps after the last slew pass)
 
 # bump feed points for the sign-off configuration, from the power grid of the floorplan
 top-bumps: top-floorplan
