@@ -26,6 +26,7 @@ r15    both      make signoff, clone    +14.8      0         +5.5      0        
 r16    both      tile at 56%, signoff   +49.0      0         +5.6      0         0      1,858 + 8     r16
 r17    dwe_top   ECO sizing, signoff    +48.3      0         +5.5      0         0      1,866 + 8     r17
 r18    both      make signoff, clone    +48.3      0         +5.5      0         0      1,866 + 8     r18
+r19    both      ECO slew passes        +45.0      0         +5.8      0         0      1,866 + 8     r19
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -41,3 +42,4 @@ r15 repeats r13 and r14 from a fresh clone on a new machine. r16 sized the tile 
 not land: its top breaks the data slew limit on two pins (0.326 ns against 0.32), which the table's columns
 do not show. r17 keeps r16's tile and sizes the top's long-net drivers in its ECO
 against the reroute's coupling; its top meets the slew limit, and both land. r18 repeats r17 from a fresh clone.
+r19 adds the ECO's slew passes, on a replaced machine; its slack and hold are the top's sign-off figures.

@@ -18,10 +18,11 @@ The routed top after its ECO (146.9 x 493.0 um, run r17), tiles 0 to 7 from nort
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
 **The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (sized at
-56%: r17 and r18 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml` on r17 passes
-28 checks; slack, electrical, clocks, drc and ir all pass, record failed only on the areas that the tile's
-sizing changed until `--record` rewrote them, and lvs stays open on its wells item, a tool fault listed in
-`signoff/pending` (`make check-wells` stands in), so the verdict is SIGNOFF OPEN.
+56%: r17, r18 and r19 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml` on
+r19 passes 29 checks; slack, electrical, clocks, drc, ir and record all pass, and lvs stays open on its wells
+item, a tool fault listed in `signoff/pending` (`make check-wells` stands in), so the verdict is SIGNOFF OPEN.
+The slew at the tile's input pins, which neither level's sign-off reads, is over the kit's 320 ps limit on
+125 of 640 pins (r19); it is listed in `signoff/pending` as the project's own open item.
 
 ## Targets and measured results
 
@@ -29,22 +30,22 @@ sizing changed until `--record` rewrote them, and lvs stays open on its wells it
 |---|---|---|---|
 | throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r17 sign-off |
 | pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r17 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c) |
 | tile setup at SS and hold at FF, routed | 0 | setup met (sign-off slack); hold +4.4 ps | r16, r17 (bbf5072) |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +48.3 ps in func, hold +5.5 ps | r17 (bbf5072) |
-| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +30.3 ps, hold +5.5 ps (r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r17 (bbf5072), `make check-flat-timing` |
-| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 96.2 ps, clk_shift0 90.0, clk_shift1 71.7, clk_shift2 52.3, clk_shift3 63.6 | r17, `make check-flat-clock-spread` |
-| data slew at the top | 0.32 ns | met, every pin (sign-off electrical, 19 of 19 items); worst 293.5 ps at SS (r16 missed on two pins, 0.326 ns) | r17 |
-| clock slew at the top, TT | 60 ps | met, every clock pin (48.6 ps worst) | r17 |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +45.0 ps in func, hold +5.8 ps (r17: +48.3 and +5.5) | r19 (24b806c) |
+| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +30.4 ps, hold +5.5 ps (r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r19 (24b806c), `make check-flat-timing` |
+| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 96.0 ps, clk_shift0 90.0, clk_shift1 69.6, clk_shift2 50.3, clk_shift3 63.2 | r19, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns | met on every pin that sign-off reads (electrical, 19 of 19 items); worst 258.6 ps at SS, which the ECO's own slew check reads too (r17: 293.5 ps; r16 missed on two pins, 0.326 ns). Not met at the tile's input pins, which carry no limit in the tile's Liberty view: 125 of 640 over 320 ps, worst 573.3 ps (probe on r19) | r19 |
+| clock slew at the top, TT | 60 ps | met, every clock pin (48.1 ps worst) | r19 |
 | tile outline and utilization | 2:1 at 60% | 104.76 x 52.38 um; 55.7% placed, 64.6% routed (sized at 60% in r08 to r15: 59.9% placed, 69.3% routed, which the target check failed) | r16, r17, `scripts/check_targets.tcl` (15 of 15) |
-| channels between tiles | at most 12 um | 8.10 um | r17, `scripts/check_targets.tcl` (15 of 15) |
-| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r17, `make scan-sim` |
-| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r17, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.11%, top 7.11% | r17, `scripts/check_cells.tcl` |
+| channels between tiles | at most 12 um | 8.10 um | r19, `scripts/check_targets.tcl` |
+| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r19, `make scan-sim` |
+| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r19, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.11%, top 7.11% | r19, `scripts/check_cells.tcl` |
 | static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.20 mW at SS): VDD 2.24%, VSS 1.94% (tile 2.98 and 2.83 mV plus top 11.15 and 9.41 mV); shift peak (35.59 mW): VDD 1.03%, VSS 1.05%; sign-off's ir check passes | r17, `make ir-maps`; sign-off r17 |
 | the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.42%, VSS 1.19% (8.92 and 7.53 mV; r14, with the tile sized at 60%: 1.18% and 1.22%; r13, before the denser upper grid: 1.65% and 1.70%) | r17, `make ir-maps` |
-| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r17 (both levels' sign-off) |
-| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r17 |
+| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r19 (both levels' sign-off) |
+| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r19 (signoff 1.6d) |
 
 The map of the functional peak's VDD drop on r17, made by `scripts/ir_maps.py`, is
 `doc/images/ir_functional_vdd.png`.
@@ -115,20 +116,33 @@ review finding or a failing test.
 ## Status
 
 Closed: RTL of every unit at full size (bench 13 of 13 items, coverage 100% of lines and branches, mutants 28 of
-30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17); both levels
+30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17, r19); both levels
 routed to GDS; the top's timing in every mode and corner by sign-off and, flat across both levels, by `make
-check-flat-timing` (r17); flat clock spread within 100 ps for every clock; the tile's utilization near 60%
+check-flat-timing` (r19); flat clock spread within 100 ps for every clock; the tile's utilization near 60%
 placed and routed (r16); shift and capture simulation of all 32 chains on the routed netlists.
 
 Open (see `signoff/pending`):
 
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
-  fault); `make check-wells` stands in and passes.
+  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r19, unchanged (744 n-wells).
+* slew at the tile's input pins (`dwe_top:tile_input_slew`, the project's own row): 125 of the 640 are over
+  320 ps at SS, worst 573.3 ps at tile 0's `tbl_data[10]` (r19, read with OpenSTA on the top's final database
+  and SPEF, a probe and not a committed check). The slew comes from the wire of the long crossbar and
+  table-update hops from the spines. The tile's Liberty view carries no slew limit on its pins and the top's
+  constraints set none, so the electrical check of neither level reads them, while the tile's own sign-off
+  assumes a BUFx4 at each input. Buffering those hops near the tiles, or a slew limit on the tile's pins that
+  design repair then meets, would close it; neither is done.
 
-Weakness: the top's ECO routes every signal net again, and the new neighbours can double a long crossbar
-net's wire capacitance at nearly the same resistance (r17: 17.3 to 34.4 fF on one net spanning 134 um). The
-ECO sizes drivers for a factor of 1.8 (r16's largest), so the worst data pin is 293.5 ps at SS, 26.5 ps inside the limit, and a later
-change could break it again; sign-off's `electrical` check would show it (runs/r17_slew_eco.rst).
+The reroute's coupling: the top's ECO routes every signal net again, and the new neighbours can double a long
+crossbar net's wire capacitance at nearly the same resistance (r17: 17.3 to 34.4 fF on one net spanning
+134 um). Since r19 the ECO checks its own routed result: each slew pass extracts it and accepts it when no pin
+of the kit's cells is over 288 ps at either corner; otherwise it upsizes the drivers over 256 ps, repairs hold
+and routes again, and the last of three passes fails the stage (`flow/dwe_top/eco_slew.tcl`). In r19 the
+first slew pass found r17's 293.5 ps pin and one more, upsized three drivers and routed again, and the second
+read 258.6 ps, the figure that sign-off then read on the same pin. A routed result over 288 ps by the flow's
+extraction so no longer leaves the ECO. The check fails, as it must, on a long net's driver weakened on purpose
+(`make check-selftest`: 701.9 ps, r19). The passes only size drivers, so a slew set by the wire itself, as at
+the tile's inputs above, stops the stage instead of being repaired.
 
 `make signoff` history: it ran end to end from an empty build folder on commit a629c06 (r13, 2 h 53 min at 6
 and 8 threads): 21 steps passed; open, the top's sign-off on its lvs tool row; failed, the tile's target check
@@ -138,7 +152,13 @@ every figure equal. The tile sized at 56% ran from a fresh clone (r16), and with
 same folder from the top's ECO on (r17): 22 passed, 0 open, 1 failed, the failure being the top's sign-off on
 `record` against r15's figures, which `signoff run --record` then rewrote (SIGNOFF OPEN, lvs on the tool row). From a fresh clone (r18) every figure
 repeated, and the top's sign-off read SIGNOFF OPEN with 29 checks passing, record among them; the tile's
-sign-off, run again with the committed figures, read SIGNOFF PASS.
+sign-off, run again with the committed figures, read SIGNOFF PASS. On a replaced machine, with the ECO's slew
+passes (r19), `make signoff` ran from an empty build folder to the top's ECO; the ECO's check was corrected
+during that stage, which was then resumed by hand from its first slew pass with the committed scripts, and
+the script's second half ran as its own steps (runs/r19_eco_slew_passes.rst). The tile's sign-off read
+SIGNOFF PASS and the top's SIGNOFF OPEN with 29 checks passing, record among them, lvs on the tool row; every
+project check that had ended passed. The IR maps of r19 had not ended when this was written, so the IR rows
+above are r17's.
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
