@@ -66,6 +66,8 @@ Weakness found. On the top's final database and SPEF, read with OpenSTA (a probe
 where the driver's own output is far faster: the slew comes from the wire of the long crossbar and
 table-update hops from the spines. The tile's Liberty view carries no slew limit on its pins, and the top's
 constraints set none, so the ``electrical`` check of neither level reads them; the tile's own sign-off assumes
-a BUFx4 at each input. The row ``dwe_top:tile_input_slew`` in ``signoff/pending`` lists it. Buffering those hops
+a BUFx4 at each input. The README's Status lists it as open; ``signoff/pending`` cannot hold it, since sign-off takes only rows
+that name one of its checks (a row named ``dwe_top:tile_input_slew`` stopped the early sign-off with SIGNOFF
+ERROR). Buffering those hops
 near the tiles, or a slew limit on the tile's pins that design repair then meets, would close it. Neither is
 done.

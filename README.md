@@ -22,7 +22,8 @@ M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.
 r19 passes 29 checks; slack, electrical, clocks, drc, ir and record all pass, and lvs stays open on its wells
 item, a tool fault listed in `signoff/pending` (`make check-wells` stands in), so the verdict is SIGNOFF OPEN.
 The slew at the tile's input pins, which neither level's sign-off reads, is over the kit's 320 ps limit on
-125 of 640 pins (r19); it is listed in `signoff/pending` as the project's own open item.
+125 of 640 pins (r19); it is listed open under Status below. `signoff/pending` takes only rows that name a
+sign-off check, and no sign-off check reads these pins.
 
 ## Targets and measured results
 
@@ -125,7 +126,7 @@ Open (see `signoff/pending`):
 
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
   fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r19, unchanged (744 n-wells).
-* slew at the tile's input pins (`dwe_top:tile_input_slew`, the project's own row): 125 of the 640 are over
+* slew at the tile's input pins (not in `signoff/pending`, whose rows must name a sign-off check): 125 of the 640 are over
   320 ps at SS, worst 573.3 ps at tile 0's `tbl_data[10]` (r19, read with OpenSTA on the top's final database
   and SPEF, a probe and not a committed check). The slew comes from the wire of the long crossbar and
   table-update hops from the spines. The tile's Liberty view carries no slew limit on its pins and the top's
