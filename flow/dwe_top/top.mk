@@ -124,17 +124,20 @@ top_slew_pass = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_extract.tc
 top-eco: top-finish
 	$(call top_stage,eco,finish,$(TOP_ECO_INPUTS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco.tcl RUN_LOG_NAME_STEM=6_eco && $(foreach pass,$(shell seq $(TOP_SLEW_PASSES)),$(call top_slew_pass,$(pass)) && ) $(TOP_ORFS) do-6_report do-gds)
 
-# The slew pass's check must fail on a bad input: the routed result with the driver of its longest signal net
-# given the weakest cell of its family, checked in a work folder of its own by a single pass, which only
-# checks.
+# The slew pass's check must fail on a bad input: the routed result with the drivers of its ten longest signal
+# nets given the weakest cell of each family, checked in a work folder of its own by a single pass, which only
+# checks. The result is extracted before the drivers are weakened: a weaker cell's output pin need not lie
+# under the routed wire, and the extraction then drops the net's parasitics (RCX-0114), so that on r20's
+# layout the check passed its bad input.
 TOP_SLEW_SELFTEST := $(CURDIR)/build/checks/eco_slew
 TOP_SLEW_SELFTEST_RESULTS := $(TOP_SLEW_SELFTEST)/results/asap7/dwe_top/base
 check-eco-slew-damaged:
 	rm -rf $(TOP_SLEW_SELFTEST) && mkdir -p $(TOP_SLEW_SELFTEST_RESULTS)
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_SLEW_SELFTEST_RESULTS)/
-	DAMAGE_IN=$(TOP_RESULTS)/6_1_fill.odb DAMAGE_OUT=$(TOP_SLEW_SELFTEST_RESULTS)/6_1_fill.odb \
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.odb $(TOP_SLEW_SELFTEST_RESULTS)/
+	$(TOP_ORFS) WORK_HOME=$(TOP_SLEW_SELFTEST) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract_damaged
+	DAMAGE_IN=$(TOP_SLEW_SELFTEST_RESULTS)/6_1_fill.odb DAMAGE_OUT=$(TOP_SLEW_SELFTEST_RESULTS)/6_1_fill.odb \
 	  openroad -no_splash -exit -threads 2 tests/cases/weaken_long_driver.tcl
-	$(call check_must_fail,eco_slew,$(TOP_ORFS) WORK_HOME=$(TOP_SLEW_SELFTEST) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract_damaged && $(TOP_ORFS) WORK_HOME=$(TOP_SLEW_SELFTEST) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_slew.tcl ECO_SLEW_PASS=1 ECO_SLEW_PASSES=1 RUN_LOG_NAME_STEM=6_eco_slew_damaged,ECO: [0-9]+ pins over 288 ps after the last slew pass)
+	$(call check_must_fail,eco_slew,$(TOP_ORFS) WORK_HOME=$(TOP_SLEW_SELFTEST) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_slew.tcl ECO_SLEW_PASS=1 ECO_SLEW_PASSES=1 RUN_LOG_NAME_STEM=6_eco_slew_damaged,ECO: [0-9]+ pins over 288 ps after the last slew pass)
 
 # bump feed points for the sign-off configuration, from the power grid of the floorplan
 top-bumps: top-floorplan

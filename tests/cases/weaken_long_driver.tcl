@@ -1,6 +1,7 @@
-# Gives the driver of the top's longest signal net that has a weaker cell in its family the weakest one, so
-# that the ECO's slew pass (flow/dwe_top/eco_slew.tcl) must find a pin over its bound. Reads DAMAGE_IN and
-# writes DAMAGE_OUT.
+# Gives the drivers of the top's ten longest signal nets that have a weaker cell in their family the weakest
+# one, so that the ECO's slew pass (flow/dwe_top/eco_slew.tcl) must find a pin over its bound; the extraction
+# comes before, since the weaker cells' pins need not lie under the routed wires. Reads DAMAGE_IN and writes
+# DAMAGE_OUT.
 read_db $::env(DAMAGE_IN)
 set database [ord::get_db]
 set block [ord::get_db_block]
@@ -44,6 +45,7 @@ foreach net [$block getNets] {
   lappend candidates [list $driver [expr {[$box dx] + [$box dy]}]]
 }
 
+set weakened 0
 foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
   lassign $candidate driver span
   set name [[$driver getMaster] getName]
@@ -53,7 +55,12 @@ foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
   }
   $driver swapMaster $weakest
   puts "damage: [$driver getName] $name to [$weakest getName], net span [format %.1f [expr {double($span) / [$block getDbUnitsPerMicron]}]] um"
-  write_db $::env(DAMAGE_OUT)
-  exit
+  incr weakened
+  if {$weakened == 10} {
+    break
+  }
 }
-error "damage: no driver of a signal net has a weaker cell in its family"
+if {$weakened == 0} {
+  error "damage: no driver of a signal net has a weaker cell in its family"
+}
+write_db $::env(DAMAGE_OUT)
