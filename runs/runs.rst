@@ -27,6 +27,7 @@ r16    both      tile at 56%, signoff   +49.0      0         +5.6      0        
 r17    dwe_top   ECO sizing, signoff    +48.3      0         +5.5      0         0      1,866 + 8     r17
 r18    both      make signoff, clone    +48.3      0         +5.5      0         0      1,866 + 8     r18
 r19    both      ECO slew passes        +45.0      0         +5.8      0         0      1,866 + 8     r19
+r20    both      tile pin limit, trial  +14.2      0         +3.8      0         0      2,001 + 8     r20
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -43,3 +44,5 @@ not land: its top breaks the data slew limit on two pins (0.326 ns against 0.32)
 do not show. r17 keeps r16's tile and sizes the top's long-net drivers in its ECO
 against the reroute's coupling; its top meets the slew limit, and both land. r18 repeats r17 from a fresh clone.
 r19 adds the ECO's slew passes, on a replaced machine; its slack and hold are the top's sign-off figures.
+r20 tries a slew limit on the tile's input pins; its top's sign-off fails (clocks, record) and its hold buffers
+reach 12.55%, so its change was taken back and the design is r19's.
