@@ -64,9 +64,44 @@ repeats r19's placement and tree (global route setup -2.2 ps, 98 hold endpoints)
 limit on the clock pin it repeats r20 to global route exactly. The clock pin's limit plays no part; the data
 pins' limits move the timing-driven placement.
 
+Experiment C: the limit from resizing on
+----------------------------------------
+
+The placement kept by the timing-driven global placer explains the difference: before the resizing step r20's
+top held 17,497 instances against 17,282 with r19's views, and its resizing then found 13 slew violations
+against 187. Experiment C therefore took the global placement made with r19's views (the experiment above;
+those views equal r20's with the ``max_transition`` lines removed, byte for byte) and ran every later step
+with r20's views: resizing and detailed placement, the tree and global route at 4 threads, detailed routing
+and the finish at 12, and the ECO with r20's scripts at 12 (the flow's recipe uses 6 throughout, so C is not
+what ``make`` would build). Its work folder lay outside ``build/``; it ran from 00:40 to 02:07.
+
+=============================  ===========================================================================
+resizing                       187 slew violations, 389 buffers in 186 nets
+tree                           ``clk`` spread 70.8 ps at SS, 50.4 at FF (r19's views: 70.9, 50.6)
+global route                   setup +0.04 ps (flow's estimate), 115 hold endpoints repaired with 149
+                               buffers
+ECO                            before it, two tile pins over their limit (tile 2's ``in_pair[43]`` 331.2
+                               ps and ``in_pair[39]`` 310.5 ps) and one kit pin (323.6 ps); 11 buffers, 84
+                               drivers upsized; slew pass 1 clean, worst limited pin, tile pins among them,
+                               ``test_clocks.tile_clock[0].mux.select_gate/A1`` 256.8 ps
+top cells                      12,223 cells, 1,925.2 um2; hold buffers 1,305, 6.69% (cell check passes)
+top clock spread               ``clk`` 51.6 ps at SS, 32.6 at FF; ``clk_shift0`` the same (check passes)
+top sign-off                   ``signoff run signoff/dwe_top.toml -D results=...`` with the layout, logic
+                               and timing checks only (``--only``, leaving out lock, design, bench,
+                               coverage, mutants, gatesim and the project checks; 02:08 to 02:24): 20
+                               pass, ``electrical`` among them with the tile pins; ``lvs`` open on its
+                               tool row; ``record`` fails on cell area alone (1,925.2 against 1,865.9
+                               um2). Func SS setup +44.5 ps, hold +4.5 ps (shift and capture at FF), func
+                               FF hold +11.8 ps, port skew 26.9 ps, clock slew 48.2 ps at TT, power 23.22
+                               mW, ir 0.80%
+=============================  ===========================================================================
+
+Not run on C: flat timing, flat clock spread, scan and capture simulation, the IR maps and the function
+checks.
+
 Decision. The trial met the tile pins but broke three targets that r19 meets (hold-buffer share, port skew,
 clock spread) and weakened the ECO self-test's bad input, so both commits were taken back and the design is
-r19's. The slew at the tile's input pins stays open. What the next attempt needs, read from these results: a
-clock root for the top's own registers that does not depend on where placement puts the core clock mux, so
-that a change of placement cannot slow the tree; and a bad input for the ECO's slew check that is chosen by
-its slew after weakening rather than by net length.
+r19's. The slew at the tile's input pins stays open. Experiment C shows a way to close it: the views' limit,
+with global placement reading the views without it. That change is committed apart from the design
+(c365c54, on top of the limit's two commits, not on the main line) and waits for a whole ``make signoff``.
+The core clock mux's placement stays a weakness either way.

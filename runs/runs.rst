@@ -45,4 +45,6 @@ do not show. r17 keeps r16's tile and sizes the top's long-net drivers in its EC
 against the reroute's coupling; its top meets the slew limit, and both land. r18 repeats r17 from a fresh clone.
 r19 adds the ECO's slew passes, on a replaced machine; its slack and hold are the top's sign-off figures.
 r20 tries a slew limit on the tile's input pins; its top's sign-off fails (clocks, record) and its hold buffers
-reach 12.55%, so its change was taken back and the design is r19's.
+reach 12.55%, so its change was taken back and the design is r19's. Its experiment C, with global placement
+reading the views without the limit, met the tile pins and kept hold buffers at 6.69%; it is recorded there,
+not as a row, since it ran partly by hand at other thread counts.

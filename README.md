@@ -136,8 +136,13 @@ Open (see `signoff/pending`):
   288 ps after the ECO, and sign-off's `electrical` read them and passed), but the timing-driven global
   placement reads the limits too and placed the top differently; its clock root through the core clock mux
   then drove the top's registers at 227.5 ps of slew, and the top needed 12.55% hold buffers, failed port
-  skew at sign-off (50.7 ps against 44.4) and spread `clk` 100.6 ps at FF. The next attempt needs a clock root
-  for the top's registers that placement cannot slow.
+  skew at sign-off (50.7 ps against 44.4) and spread `clk` 100.6 ps at FF. In an experiment on r20's views
+  (C in runs/r20_tile_pin_limit.rst) global placement read the views without the limit and every later step
+  with it: no limited pin over 256.8 ps, tile pins among them, hold buffers 6.69%, and the top's sign-off with
+  its layout, logic and timing checks passed all but `record` (cell area 1,925.2 against 1,865.9 um2) and the
+  lvs tool row, at func SS setup +44.5 ps and hold +4.5 ps. It ran partly at other thread counts than the
+  flow's, so it is not what `make` builds; that change (commit c365c54, not on the main line) waits for a
+  whole `make signoff`.
 * weakness, from r20: the top's own clock tree starts behind the core clock mux wherever placement puts it
   (the tree stage moves only the shift phases' drivers), so a change that moves placement can slow the tree
   (r20: 227.5 ps of slew at the mux's output at global route). The committed design (r19) meets every clock
