@@ -33,7 +33,91 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -library_name dwe_tile_$view_corner $views_dir/dwe_tile_$view_corner.lib
+set view_lib $views_dir/dwe_tile_$view_corner.lib
+write_timing_model -library_name dwe_tile_$view_corner $view_lib
+
+# INPUT SLEW LIMIT
+# write_timing_model sets no slew limit on the tile's pins, so neither the top's design repair nor its
+# sign-off would read the slew that the top's long wires bring to them. The kit limits every input pin of its
+# cells to 320 ps, and the wire inside the tile from each input pin to its cells adds to the slew that arrives
+# at the pin. The view therefore limits every input pin to 320 ps less the largest such increase, measured here
+# with 320 ps at every input on the tile's own parasitics. The top's ECO reads the tile's pins against the
+# same 288 ps as the kit's, which holds only for a limit of at least 300 ps.
+set kit_limit 320
+set least_limit 300
+set power_pins {VDD VSS}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $power_pins} {
+    lappend inputs $port
+  }
+}
+set_input_transition $kit_limit $inputs
+set increase 0
+set increase_at ""
+set unloaded 0
+foreach port $inputs {
+  set name [get_full_name $port]
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "views: no net of input $name"
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {$loads eq ""} {
+    incr unloaded
+    continue
+  }
+  foreach load $loads {
+    set rise [get_property $load slew_max_rise]
+    set fall [get_property $load slew_max_fall]
+    if {$rise eq "" || $fall eq ""} {
+      error "views: no slew at [get_full_name $load]"
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew - $kit_limit > $increase} {
+      set increase [expr {$slew - $kit_limit}]
+      set increase_at "$name to [get_full_name $load]"
+    }
+  }
+}
+set input_limit [expr {int(floor($kit_limit - $increase))}]
+puts "views: inputs [llength $inputs], without loads $unloaded, largest increase inside the tile\
+  [format %.1f $increase] ps ($increase_at), input slew limit $input_limit ps at $view_corner"
+if {$input_limit < $least_limit} {
+  error "views: input slew limit $input_limit ps is under $least_limit ps"
+}
+
+# The limit goes into every input pin group of the view, after its direction.
+set view [open $view_lib]
+set lines [split [read $view] "\n"]
+close $view
+set input_names {}
+foreach port $inputs {
+  lappend input_names [get_full_name $port]
+}
+set out {}
+set pin_name ""
+set limited 0
+foreach line $lines {
+  lappend out $line
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line match name]} {
+    set pin_name $name
+  } elseif {$pin_name ne "" && [regexp {^(\s*)direction : input;} $line match indent]} {
+    if {$pin_name in $input_names} {
+      lappend out "${indent}max_transition : $input_limit;"
+      incr limited
+    }
+    set pin_name ""
+  } elseif {![regexp {^\s*$} $line]} {
+    set pin_name ""
+  }
+}
+if {$limited != [llength $input_names]} {
+  error "views: slew limit set on $limited pins of [llength $input_names] inputs in $view_lib"
+}
+set view [open $view_lib w]
+puts -nonewline $view [join $out "\n"]
+close $view
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/dwe_tile.lef
 }

@@ -80,13 +80,16 @@ proc pin_slew {pin} {
 }
 
 # The pins that carry a slew limit: every pin of the kit's cells, whose Liberty sets 320 ps on each input pin
-# and as its default. The tile's Liberty view sets none on its pins, and the top's constraints set none on
-# its ports, so sign-off checks neither.
+# and as its default, and every input pin of the tiles, whose view sets 320 ps less the slew that the tile's
+# own wire adds (at least 300 ps, or the tile's views stage fails). The top's constraints set none on its
+# ports.
 proc limited_pins {} {
   set pins {}
   foreach cell [get_cells *] {
     if {[[[sta::sta_to_db_inst $cell] getMaster] getType] eq "CORE"} {
       lappend pins {*}[get_pins -of_objects $cell]
+    } else {
+      lappend pins {*}[get_pins -of_objects $cell -filter "direction == input"]
     }
   }
   return $pins

@@ -5,7 +5,8 @@
 # another's 2.0 times (17.3 to 34.4 fF at 2.87 to 2.89 kOhm), its INVx2 reaching 293.5 ps against the 320 ps
 # limit. Each pass reads the routed result with its own extraction (eco_extract.tcl, the extraction rules of
 # the flow's final parasitics) and accepts it when no pin that carries a slew limit, that is every pin of the
-# kit's cells, is over 288 ps at either corner, 10% under the limit. Otherwise every combinational driver of a
+# kit's cells and every input pin of the tiles, is over 288 ps at either corner, 10% under the kit's limit and
+# 5% under the tiles' (303 to 305 ps in r20). Otherwise every combinational driver of a
 # net with such a pin over 256 ps, 20% under the limit as design repair aims, takes at least twice its drive;
 # hold is repaired as in the first pass, and the top is routed again. The larger drivers speed their own nets,
 # and their input pins load the stage before by little against the top's setup slack (+48.3 ps at SS in
