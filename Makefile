@@ -111,6 +111,17 @@ TILE_VIEW = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_tile/views.tcl TILE_V
 tile-views: tile-eco
 	$(call tile_stage,views,eco,$(TILE_VIEWS_INPUTS),rm -rf $(TILE_VIEWS_NEW) && mkdir -p $(TILE_VIEWS_NEW) && $(TILE_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow && $(TILE_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast && $(TILE_VIEW) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' RUN_LOG_NAME_STEM=views_typical && mv $(TILE_VIEWS_NEW)/* $(TILE_RESULTS)/)
 
+# The views stage's bound on the slew that the tile's own wire adds behind an input pin, seen to fail on a copy
+# of the tile whose in_pair[0] wire has 200 times its resistance and capacitance.
+TILE_VIEWS_SELFTEST := $(CURDIR)/build/checks/views_damaged
+TILE_VIEWS_SELFTEST_RESULTS := $(TILE_VIEWS_SELFTEST)/results/asap7/dwe_tile/base
+.PHONY: check-views-damaged
+check-views-damaged:
+	rm -rf $(TILE_VIEWS_SELFTEST) && mkdir -p $(TILE_VIEWS_SELFTEST_RESULTS) $(TILE_VIEWS_SELFTEST)/views
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS_SELFTEST_RESULTS)/
+	tclsh tests/cases/load_tile_input.tcl $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS_SELFTEST_RESULTS)/6_final.spef 'in_pair[0]'
+	$(call check_must_fail,views,$(TILE_ORFS) WORK_HOME=$(TILE_VIEWS_SELFTEST) run RUN_SCRIPT=$(CURDIR)/flow/dwe_tile/views.tcl TILE_VIEWS_DIR=$(TILE_VIEWS_SELFTEST)/views CORNERS=slow RUN_LOG_NAME_STEM=views_damaged,views: input slew limit -?[0-9]+ ps is under 300 ps)
+
 tile: tile-views
 
 # figures of a saved stage, e.g. make tile-figures TILE_STAGE=3_place

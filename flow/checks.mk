@@ -179,6 +179,7 @@ check-selftest:
 	$(call check_must_fail,flat_timing_annotation,tclsh tests/cases/drop_tile_spef_nets.tcl $(FLAT_TILE_SPEF) $(FLAT_WORK)/selftest/dwe_tile_half.spef && $(call FLAT_SESSION,flat_timing.tcl,func,slow,$(FLAT_WORK)/selftest/annotation,TILE_SPEF=$(FLAT_WORK)/selftest/dwe_tile_half.spef),^FAIL  flat func slow annotation tile_slot)
 	$(call check_must_fail,flat_clock_spread,$(call FLAT_SESSION,check_clock_spread.tcl,func,slow,$(FLAT_WORK)/selftest/spread,LIMIT_SPREAD_PS=1),^FAIL  flat func slow clk: spread)
 	$(MAKE) --no-print-directory check-eco-slew-damaged
+	$(MAKE) --no-print-directory check-views-damaged
 
 # floorplan and scan targets of a placed or routed level; the top reads the tile's chain order
 CHECK_TARGETS_ODB ?= $(CHECK_RESULTS)/3_place.odb
