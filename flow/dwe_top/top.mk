@@ -101,8 +101,15 @@ top-synth:
 top-floorplan: top-synth
 	$(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS) do-floorplan)
 
+# Timing-driven global placement repairs the design virtually and keeps that repair, and with the slew limit on
+# the tile's input pins it placed the top so that the core clock mux drove the top's registers at 227.5 ps of
+# slew; the top then needed 12.55% hold buffers and missed port skew and clock spread (r20). Global placement
+# therefore reads the tile's views without that limit, and design repair reads it from the placement's
+# resizing step on, where it buffers the long hops to the tiles.
+TOP_GP_VIEWS := $(TOP_WORK)/global_place_views
+TOP_GP_ORFS = $(TOP_ORFS) TILE_LIB_SLOW=$(TOP_GP_VIEWS)/dwe_tile_slow.lib TILE_LIB_FAST=$(TOP_GP_VIEWS)/dwe_tile_fast.lib
 top-place: top-floorplan top-bumps
-	$(call top_stage,place,floorplan,$(TOP_PLACE_INPUTS),$(TOP_ORFS) do-place)
+	$(call top_stage,place,floorplan,$(TOP_PLACE_INPUTS),rm -rf $(TOP_GP_VIEWS) && mkdir -p $(TOP_GP_VIEWS) && grep -v '^ *max_transition :' $(TILE_LIB_SLOW) > $(TOP_GP_VIEWS)/dwe_tile_slow.lib && grep -v '^ *max_transition :' $(TILE_LIB_FAST) > $(TOP_GP_VIEWS)/dwe_tile_fast.lib && $(TOP_GP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 top-cts: top-place
 	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),$(TOP_ORFS) do-cts)
