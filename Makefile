@@ -60,10 +60,13 @@ TILE_CLEAN_views :=
 # settings, differs from its own stamp. The stale ORFS outputs of that stage and of every later stage are
 # removed first, and ORFS is called for that only where a stage has outputs to remove, since ORFS without
 # a target runs the whole flow. ORFS is then called through its do- targets, which ignore file dates.
+# The stage's command, with the checkout's path taken out, is hashed too, so that a change to a command alone
+# redoes its stage (at the top, r21's change to the placement's command left the stamp as it was).
 # $(1) stage, $(2) previous stage, $(3) input files, $(4) command
+tile_recipe = $(subst ','\'',$(subst $(CURDIR)/,,$(1)))
 define tile_stage
 	@mkdir -p $(TILE_STAMPS)
-	@hash=$$(cat $(if $(2),$(TILE_STAMPS)/$(2)) $(3) | cat - <(echo '$(TILE_DONT_USE)') | sha256sum | cut -d' ' -f1); \
+	@hash=$$(cat $(if $(2),$(TILE_STAMPS)/$(2)) $(3) | cat - <(echo '$(TILE_DONT_USE)'; echo '$(call tile_recipe,$(4))') | sha256sum | cut -d' ' -f1); \
 	if [ "$$hash" = "$$(cat $(TILE_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "dwe_tile $(1) is current"; \
 	else \
