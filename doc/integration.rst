@@ -132,7 +132,9 @@ For each of ``dwe_tile`` and ``dwe_top`` the Makefile builds these from a clean 
 
 * GDS;
 * LEF abstract;
-* Liberty timing model for each mode and corner;
+* Liberty timing model for each mode and corner; the tile's models limit the slew at every input pin to
+  320 ps less the largest slew that the tile's own wire adds behind a pin (305, 304 and 303 ps at SS, TT and
+  FF in r21), so that the top's design repair and sign-off read the tile's pins against the kit's 320 ps;
 * Verilog netlist;
 * SPEF;
 * SDC for func, shift and capture.

@@ -105,3 +105,6 @@ r19's. The slew at the tile's input pins stays open. Experiment C shows a way to
 with global placement reading the views without it. That change is committed apart from the design
 (c365c54, on top of the limit's two commits, not on the main line) and waits for a whole ``make signoff``.
 The core clock mux's placement stays a weakness either way.
+
+r21 ran that change, with the three commits rebased as 8a48e91, ae6e8a4 and fe7b0b8
+(runs/r21_tile_pin_limit.rst).

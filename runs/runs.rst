@@ -28,6 +28,7 @@ r17    dwe_top   ECO sizing, signoff    +48.3      0         +5.5      0        
 r18    both      make signoff, clone    +48.3      0         +5.5      0         0      1,866 + 8     r18
 r19    both      ECO slew passes        +45.0      0         +5.8      0         0      1,866 + 8     r19
 r20    both      tile pin limit, trial  +14.2      0         +3.8      0         0      2,001 + 8     r20
+r21    both      tile pin limit, GP     +44.5      0         +4.5      0         0      1,925 + 8     r21
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -48,3 +49,5 @@ r20 tries a slew limit on the tile's input pins; its top's sign-off fails (clock
 reach 12.55%, so its change was taken back and the design is r19's. Its experiment C, with global placement
 reading the views without the limit, met the tile pins and kept hold buffers at 6.69%; it is recorded there,
 not as a row, since it ran partly by hand at other thread counts.
+r21 builds r20's limit with global placement reading the views without it, and meets the tile pins; its slack
+and hold are the top's sign-off figures, and its figures were recorded with ``signoff run --record``.

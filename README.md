@@ -14,16 +14,15 @@ from the tile's GDS.
 
 <img src="doc/images/dwe_top.png" alt="dwe_top, routed" height="400">
 
-The routed top after its ECO (146.9 x 493.0 um, run r17), tiles 0 to 7 from north to south between the west and east spines,
+The routed top after its ECO (146.9 x 493.0 um, run r21), tiles 0 to 7 from north to south between the west and east spines,
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
 **The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (sized at
-56%: r17, r18 and r19 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml` on
-r19 passes 29 checks; slack, electrical, clocks, drc, ir and record all pass, and lvs stays open on its wells
-item, a tool fault listed in `signoff/pending` (`make check-wells` stands in), so the verdict is SIGNOFF OPEN.
-The slew at the tile's input pins, which neither level's sign-off reads, is over the kit's 320 ps limit on
-125 of 640 pins (r19); it is listed open under Status below. `signoff/pending` takes only rows that name a
-sign-off check, and no sign-off check reads these pins.
+56%: r17, r18, r19 and r21 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml`
+on r21 passes 29 checks; slack, electrical (which reads the tile's input pins since r21), clocks, drc, ir and
+record all pass, and lvs stays open on its wells item, a tool fault listed in `signoff/pending` (`make
+check-wells` stands in), so the verdict is SIGNOFF OPEN. r21 changed the top's figures, so its `record` was
+written again with `signoff run --record` and then compared by one more run (runs/r21_tile_pin_limit.rst).
 
 ## Targets and measured results
 
@@ -31,24 +30,24 @@ sign-off check, and no sign-off check reads these pins.
 |---|---|---|---|
 | throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r17 sign-off |
 | pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r17 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c), r21 (abc6263) |
 | tile setup at SS and hold at FF, routed | 0 | setup met (sign-off slack); hold +4.4 ps | r16, r17 (bbf5072) |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +45.0 ps in func, hold +5.8 ps (r17: +48.3 and +5.5) | r19 (24b806c) |
-| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +30.4 ps, hold +5.5 ps (r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r19 (24b806c), `make check-flat-timing` |
-| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 96.0 ps, clk_shift0 90.0, clk_shift1 69.6, clk_shift2 50.3, clk_shift3 63.2 | r19, `make check-flat-clock-spread` |
-| data slew at the top | 0.32 ns | met on every pin that sign-off reads (electrical, 19 of 19 items); worst 258.6 ps at SS, which the ECO's own slew check reads too (r17: 293.5 ps; r16 missed on two pins, 0.326 ns). Not met at the tile's input pins, which carry no limit in the tile's Liberty view: 125 of 640 over 320 ps, worst 573.3 ps (probe on r19) | r19 |
-| clock slew at the top, TT | 60 ps | met, every clock pin (48.1 ps worst) | r19 |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +44.5 ps in func, hold +4.5 ps at FF in shift and capture, +11.8 ps in func (r19: +45.0 and +5.8) | r21 (abc6263) |
+| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +25.7 ps, func FF hold +6.1 ps (r19: +30.4 and +5.5; r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r21 (abc6263), `make check-flat-timing` |
+| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 86.5 ps, clk_shift0 91.5, clk_shift1 53.7, clk_shift2 68.3, clk_shift3 56.4; FF: clk 67.8 ps | r21, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns, and 305 ps at SS at the tile's input pins | met on every pin, the tile's input pins among them since r21 (electrical, 19 of 19 items): worst at SS tile 6's `in_pair[16]` 252.7 ps against its 305 ps, at TT and FF 235.7 and 237.1 ps at `_12624_/A2`; the ECO's own slew check, which reads the tile's pins too, found no limited pin over 256.8 ps (r19, with no limit at the tile's pins: 125 of 640 over 320 ps, worst 573.3 ps) | r21 (abc6263) |
+| clock slew at the top, TT | 60 ps | met, every clock pin (48.2 ps worst) | r21 |
 | tile outline and utilization | 2:1 at 60% | 104.76 x 52.38 um; 55.7% placed, 64.6% routed (sized at 60% in r08 to r15: 59.9% placed, 69.3% routed, which the target check failed) | r16, r17, `scripts/check_targets.tcl` (15 of 15) |
-| channels between tiles | at most 12 um | 8.10 um | r19, `scripts/check_targets.tcl` |
-| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r19, `make scan-sim` |
-| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r19, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.11%, top 7.11% | r19, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.20 mW at SS): VDD 2.24%, VSS 1.94% (tile 2.98 and 2.83 mV plus top 11.15 and 9.41 mV); shift peak (35.59 mW): VDD 1.03%, VSS 1.05%; sign-off's ir check passes | r17, `make ir-maps`; sign-off r17 |
-| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.42%, VSS 1.19% (8.92 and 7.53 mV; r14, with the tile sized at 60%: 1.18% and 1.22%; r13, before the denser upper grid: 1.65% and 1.70%) | r17, `make ir-maps` |
-| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r19 (both levels' sign-off) |
-| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r19 (signoff 1.6d) |
+| channels between tiles | at most 12 um | 8.10 um | r21, `scripts/check_targets.tcl` |
+| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r21, `make scan-sim` |
+| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r21, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.11%, top 6.69% (r19: 7.11%) | r21, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.40 mW at SS): VDD 2.09%, VSS 1.99% (tile 2.98 and 2.82 mV plus top 10.19 and 9.72 mV); shift peak (35.65 mW): VDD 1.04%, VSS 1.04% (r17: 2.24%, 1.94%, 1.03%, 1.05%); sign-off's ir check passes (0.70% and 0.80% against its 1.6%) | r21, `make ir-maps`; sign-off r21 |
+| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.29%, VSS 1.23% (8.15 and 7.78 mV, the 1.25x map's top drop divided by 1.25; r17: 1.42% and 1.19%; r13, before the denser upper grid: 1.65% and 1.70%) | r21, `make ir-maps` |
+| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r21 (both levels' sign-off) |
+| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r21 (signoff 1.6d) |
 
-The map of the functional peak's VDD drop on r17, made by `scripts/ir_maps.py`, is
+The map of the functional peak's VDD drop on r21, made by `scripts/ir_maps.py`, is
 `doc/images/ir_functional_vdd.png`.
 
 ## Size
@@ -56,7 +55,7 @@ The map of the functional peak's VDD drop on r17, made by `scripts/ir_maps.py`, 
 The first synthesis at DEPTH 32 gave about 10,200 cells per tile against a planned 27,000, and no DEPTH in the
 allowed range of 24 to 40 comes within 10%. DEPTH is therefore 40, the nearest, and the corrected planned size
 is the measured one: 21,659 placed instances per tile after routing and its ECO (r16; 21,891 when sized at
-60%, r08), and 11,869 cells of the top's own after routing and its ECO (r17), about 185,000 in all with taps
+60%, r08), and 12,223 cells of the top's own after routing and its ECO (r21; 11,869 in r17), about 185,000 in all with taps
 instead of 233,000 (runs r01 to r17).
 Nothing was padded or cut.
 
@@ -117,36 +116,31 @@ review finding or a failing test.
 ## Status
 
 Closed: RTL of every unit at full size (bench 13 of 13 items, coverage 100% of lines and branches, mutants 28 of
-30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17, r19); both levels
+30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17, r19, r21); both levels
 routed to GDS; the top's timing in every mode and corner by sign-off and, flat across both levels, by `make
-check-flat-timing` (r19); flat clock spread within 100 ps for every clock; the tile's utilization near 60%
+check-flat-timing` (r21); flat clock spread within 100 ps for every clock (r21); the IR drop of both peaks
+(r21); the tile's utilization near 60%
 placed and routed (r16); shift and capture simulation of all 32 chains on the routed netlists.
 
-Open (see `signoff/pending`):
+Open (the first item is the row in `signoff/pending`):
 
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
-  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r19, unchanged (744 n-wells).
-* slew at the tile's input pins (not in `signoff/pending`, whose rows must name a sign-off check): 125 of the 640 are over
-  320 ps at SS, worst 573.3 ps at tile 0's `tbl_data[10]` (r19, read with OpenSTA on the top's final database
-  and SPEF, a probe and not a committed check). The slew comes from the wire of the long crossbar and
-  table-update hops from the spines. The tile's Liberty view carries no slew limit on its pins and the top's
-  constraints set none, so the electrical check of neither level reads them, while the tile's own sign-off
-  assumes a BUFx4 at each input. A slew limit on the tile's pins was tried in r20 (runs/r20_tile_pin_limit.rst)
-  and taken back: written into the tile's views at 303 to 305 ps, it met every tile pin (no limited pin over
-  288 ps after the ECO, and sign-off's `electrical` read them and passed), but the timing-driven global
-  placement reads the limits too and placed the top differently; its clock root through the core clock mux
-  then drove the top's registers at 227.5 ps of slew, and the top needed 12.55% hold buffers, failed port
-  skew at sign-off (50.7 ps against 44.4) and spread `clk` 100.6 ps at FF. In an experiment on r20's views
-  (C in runs/r20_tile_pin_limit.rst) global placement read the views without the limit and every later step
-  with it: no limited pin over 256.8 ps, tile pins among them, hold buffers 6.69%, and the top's sign-off with
-  its layout, logic and timing checks passed all but `record` (cell area 1,925.2 against 1,865.9 um2) and the
-  lvs tool row, at func SS setup +44.5 ps and hold +4.5 ps. It ran partly at other thread counts than the
-  flow's, so it is not what `make` builds; that change (commit c365c54, not on the main line) waits for a
-  whole `make signoff`.
+  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21, unchanged (744 n-wells).
 * weakness, from r20: the top's own clock tree starts behind the core clock mux wherever placement puts it
   (the tree stage moves only the shift phases' drivers), so a change that moves placement can slow the tree
-  (r20: 227.5 ps of slew at the mux's output at global route). The committed design (r19) meets every clock
-  check, but no step of the flow holds the mux by its tree.
+  (r20: 227.5 ps of slew at the mux's output at global route). The design of r21 meets every clock check, but
+  no step of the flow holds the mux by its tree.
+
+Closed in r21: the slew at the tile's input pins. r19 left 125 of the 640 over 320 ps at SS (worst 573.3 ps at
+tile 0's `tbl_data[10]`), from the wire of the long crossbar and table-update hops from the spines, because
+the tile's Liberty view carried no slew limit on its pins. The views stage now writes `max_transition` into
+every input pin: 320 ps less the largest slew that the tile's own wire adds behind a pin (305, 304 and 303 ps
+at SS, TT and FF), so that the top's design repair buffers those hops, the ECO's slew passes read the pins,
+and sign-off's `electrical` reads them. Global placement reads copies of the views without these limits: with
+them, in r20, its timing-driven virtual repair placed the top differently, and the top then needed 12.55%
+hold buffers and missed port skew and clock spread (runs/r20_tile_pin_limit.rst). In r21 the resizing step
+and every later step read the limits, the top's figures equal r20's experiment C, and no tile pin is over its
+limit after the ECO (runs/r21_tile_pin_limit.rst).
 
 The reroute's coupling: the top's ECO routes every signal net again, and the new neighbours can double a long
 crossbar net's wire capacitance at nearly the same resistance (r17: 17.3 to 34.4 fF on one net spanning
@@ -159,9 +153,9 @@ extraction so no longer leaves the ECO. The check fails, as it must, on long net
 (`make check-selftest`). Its bad input weakens the drivers of the ten longest nets after the extraction: on
 r20's layout the earlier version, which weakened one driver before the extraction, passed, because the weaker
 cell's pin lay off the routed wire and the extraction dropped the net; the present one failed there with 22
-pins over 288 ps, worst 462.8 ps. On r19's layout the earlier version failed at 701.9 ps; the present one has
-not been run on r19's layout. The passes only size drivers, so a slew set by the wire itself, as at
-the tile's inputs above, stops the stage instead of being repaired.
+pins over 288 ps, worst 462.8 ps, and on r21's layout with 7 pins over, worst 538.4 ps. On r19's layout the
+earlier version failed at 701.9 ps; the present one has not been run on r19's layout. The passes only size
+drivers, so a slew set by the wire itself stops the stage instead of being repaired.
 
 `make signoff` history: it ran end to end from an empty build folder on commit a629c06 (r13, 2 h 53 min at 6
 and 8 threads): 21 steps passed; open, the top's sign-off on its lvs tool row; failed, the tile's target check
@@ -177,10 +171,17 @@ during that stage, which was then resumed by hand from its first slew pass with 
 the script's second half ran as its own steps (runs/r19_eco_slew_passes.rst). The tile's sign-off read
 SIGNOFF PASS and the top's SIGNOFF OPEN with 29 checks passing, record among them, lvs on the tool row; every
 project check that had ended passed. The IR maps of r19 ended after r19 was recorded and passed with
-r17's figures but shift VSS 1.06% (r17: 1.05%); the IR rows above keep r17's. r20, a trial of a slew limit
+r17's figures but shift VSS 1.06% (r17: 1.05%); the IR rows above kept r17's until r21. r20, a trial of a slew limit
 on the tile's pins, ran `make signoff` with the tile current and the top rebuilt, and was stopped during the
 IR maps: the top's sign-off read SIGNOFF FAIL (clocks on port skew, record on area and wire length), and the
-cell, clock spread and self-test steps failed; its change was taken back (runs/r20_tile_pin_limit.rst).
+cell, clock spread and self-test steps failed; its change was taken back (runs/r20_tile_pin_limit.rst). r21
+built the limit with global placement reading the views without it: `make signoff` with the tile current and
+the top rebuilt from synthesis. Its first start found every top stage current, since the top's stamps did not
+hash the stages' commands and only the placement's command had changed; the run was stopped, and the stamps of
+both levels now hash each stage's command too. Every step then passed but the top's sign-off, which failed on
+`record` alone (cell area 1,925.2 against r19's 1,865.9 um2), and `signoff run --record` wrote r21's figures
+(SIGNOFF OPEN, 28 checks passing, lvs on the tool row); a run after it compared them and read SIGNOFF OPEN
+with 29 checks passing, record among them.
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
