@@ -57,6 +57,30 @@ foreach inst [$block getInsts] {
   utl::info FLW 841 [format "%s moved to %.1f um, between the muxes of tiles %d and %d" [$inst getName] \
     [expr {double($middle_y) / $dbu}] $phase [expr {$phase + 4}]]
 }
+
+# CORE CLOCK MUX BUFFER
+# The core mux, an AO22x2, drives the first cells of the top's own tree, which the tree builder places by the
+# top's registers, some 60 to 140 um from one another in the west spine. The tree builder then moves the mux to
+# the middle of the cells that it drives (in r21 from 2.1,226.0 um to 38.3,243.0 um), so the mux's load follows
+# how far apart placement leaves them: in r20 it drove 27.8 fF at 227.5 ps of slew at global route. The tree's
+# buffer now goes in at the mux's output and takes over all of its loads, so that the mux drives one buffer
+# input beside it, wherever placement puts the tree; insert_buffer appends a number to both names. The register
+# mux's tree, 43 registers within 35 um of one another, needs none.
+set core_mux_cell [$block findInst test_clocks.core_mux.select_gate]
+set core_mux_box [$core_mux_cell getBBox]
+set core_mux_net [[$core_mux_cell findITerm Y] getNet]
+set core_mux_loads [expr {[llength [$core_mux_net getITerms]] - 1}]
+estimate_parasitics -placement
+insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net [get_nets -of_objects [get_pins test_clocks.core_mux.select_gate/Y]] \
+  -location [list [expr {double([$core_mux_box xMax]) / $dbu}] [expr {double([$core_mux_box yMin]) / $dbu}]] \
+  -buffer_name test_clocks.core_mux.output_buffer -net_name core_clk_root
+set core_mux_net [[$core_mux_cell findITerm Y] getNet]
+if {[llength [$core_mux_net getITerms]] != 2} {
+  utl::error FLW 852 "the core mux still drives [expr {[llength [$core_mux_net getITerms]] - 1}] loads"
+}
+utl::info FLW 851 [format "buffer %s at the core mux (%.1f, %.1f um) takes over its %d loads" \
+  $::env(CTS_BUF_LIST) [expr {double([$core_mux_box xMin]) / $dbu}] [expr {double([$core_mux_box yMin]) / $dbu}] \
+  $core_mux_loads]
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
