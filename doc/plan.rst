@@ -367,7 +367,9 @@ tiles.
 
 The top's clock trees start at the ``clk`` and ``clk_test`` pins at the middle of the west spine. The ``clk``
 tree reaches the ten clock muxes, and behind the top's core mux it reaches the top's flops in both spines,
-balanced against the tiles' own latency so that arrival differs by at most 100 ps across the block. Each phase
+balanced against the tiles' own latency so that arrival differs by at most 100 ps across the block. The core
+mux drives one clock buffer beside it, from which the top's own tree starts, so that the mux's load does not
+depend on where placement leaves the tree. Each phase
 buffer drives its own tree to the muxes of its two tiles, and ``clk_shift0`` also to the core and register
 muxes, each phase held to the same 100 ps spread.
 

@@ -29,6 +29,7 @@ r18    both      make signoff, clone    +48.3      0         +5.5      0        
 r19    both      ECO slew passes        +45.0      0         +5.8      0         0      1,866 + 8     r19
 r20    both      tile pin limit, trial  +14.2      0         +3.8      0         0      2,001 + 8     r20
 r21    both      tile pin limit, GP     +44.5      0         +4.5      0         0      1,925 + 8     r21
+r22    both      core mux buffer        +45.2      0         +6.4      0         0      1,927 + 8     r22
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -51,3 +52,6 @@ reading the views without the limit, met the tile pins and kept hold buffers at 
 not as a row, since it ran partly by hand at other thread counts.
 r21 builds r20's limit with global placement reading the views without it, and meets the tile pins; its slack
 and hold are the top's sign-off figures, and its figures were recorded with ``signoff run --record``.
+r22 puts a buffer at the core clock mux's output, with the top rebuilt from its tree stage; its slack and hold are
+the top's sign-off figures, which passed ``record`` against r21's and were then recorded with ``signoff run
+--record``.
