@@ -180,6 +180,7 @@ check-selftest:
 	$(call check_must_fail,flat_clock_spread,$(call FLAT_SESSION,check_clock_spread.tcl,func,slow,$(FLAT_WORK)/selftest/spread,LIMIT_SPREAD_PS=1),^FAIL  flat func slow clk: spread)
 	$(MAKE) --no-print-directory check-eco-slew-damaged
 	$(MAKE) --no-print-directory check-views-damaged
+	$(MAKE) --no-print-directory check-clock-guard-damaged
 
 # floorplan and scan targets of a placed or routed level; the top reads the tile's chain order
 CHECK_TARGETS_ODB ?= $(CHECK_RESULTS)/3_place.odb

@@ -121,3 +121,49 @@ close $view
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/dwe_tile.lef
 }
+
+# CLOCK LATENCY BY PIN TRANSITION
+# The view's min_clock_tree_path and max_clock_tree_path are single values, taken with no transition at the
+# clock pin, since the views' SDC has no driving cell. The top's muxes drive that pin with about 90 ps at SS,
+# and with it the tile's registers are clocked 14 to 16 ps later than with none (r22's tile). The top's tree
+# stage therefore reads the tile's latency at the transition that it gives each tile's pin from this table:
+# for each transition at the clock pin, the earliest and the latest early and late arrival over the tile's
+# register clock pins, and the same for the arrival midway between early and late, which is how the tree
+# stage counts the top's own registers. The file is a build product of this script.
+set clock_port [get_ports clk]
+if {[llength $clock_port] != 1} {
+  error "views: no clock port clk"
+}
+set register_pins [all_registers -clock_pins]
+if {[llength $register_pins] == 0} {
+  error "views: no register clock pins"
+}
+set table_file $views_dir/dwe_tile_clock_$view_corner.txt
+set table [open $table_file w]
+puts $table "# dwe_tile clock latency at the $view_corner corner, from the clock pin to the register clock pins, in ps"
+puts $table "# written by flow/dwe_tile/views.tcl from the tile's final database and parasitics"
+puts $table "# pin_transition registers early_min early_max late_min late_max middle_min middle_max"
+foreach transition {0 25 50 75 100 125 150 200 250 300} {
+  set_input_transition $transition $clock_port
+  sta::worst_slack_cmd max
+  set early {}
+  set late {}
+  set middle {}
+  foreach pin $register_pins {
+    set low [get_property $pin arrival_min_rise]
+    set high [get_property $pin arrival_max_rise]
+    if {![string is double -strict $low] || ![string is double -strict $high] || abs($low) > 1e6 || abs($high) > 1e6} {
+      error "views: no clock arrival at [get_full_name $pin] with $transition ps at the clock pin"
+    }
+    lappend early $low
+    lappend late $high
+    lappend middle [expr {($low + $high) / 2.0}]
+  }
+  set row [list $transition [llength $register_pins]]
+  foreach values [list $early $late $middle] {
+    lappend row [format %.1f [tcl::mathfunc::min {*}$values]] [format %.1f [tcl::mathfunc::max {*}$values]]
+  }
+  puts $table [join $row " "]
+}
+close $table
+puts "views: clock latency table $table_file"

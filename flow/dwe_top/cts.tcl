@@ -74,10 +74,8 @@ estimate_parasitics -placement
 insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net [get_nets -of_objects [get_pins test_clocks.core_mux.select_gate/Y]] \
   -location [list [expr {double([$core_mux_box xMax]) / $dbu}] [expr {double([$core_mux_box yMin]) / $dbu}]] \
   -buffer_name test_clocks.core_mux.output_buffer -net_name core_clk_root
-set core_mux_net [[$core_mux_cell findITerm Y] getNet]
-if {[llength [$core_mux_net getITerms]] != 2} {
-  utl::error FLW 852 "the core mux still drives [expr {[llength [$core_mux_net getITerms]] - 1}] loads"
-}
+source $::env(TOP_FLOW_DIR)/clock_checks.tcl
+check_core_mux_output $core_mux_cell
 utl::info FLW 851 [format "buffer %s at the core mux (%.1f, %.1f um) takes over its %d loads" \
   $::env(CTS_BUF_LIST) [expr {double([$core_mux_box xMin]) / $dbu}] [expr {double([$core_mux_box yMin]) / $dbu}] \
   $core_mux_loads]
@@ -93,26 +91,62 @@ estimate_parasitics -placement
 report_checks -path_delay max -digits 1
 
 # TILE INSERTION DELAY
-# Each corner's Liberty view of the tile gives the earliest and the latest latency from its clock pin to its
-# registers.
+# The tile's Liberty views give its latency as single values, taken with no transition at its clock pin, and
+# the top's muxes drive that pin with about 90 ps at SS, where the tile's registers are clocked 14 to 16 ps
+# later (r22: flat timing read the tiles that much later than this stage had balanced them). The views stage
+# therefore writes a table a corner of the tile's latency by the transition at its clock pin: the earliest and
+# the latest arrival over its register clock pins, each midway between early and late, as the top's own
+# registers are counted here. Each tile's latency is read from it at the transition of its own pin.
 set ::corner_names {slow fast}
 foreach corner $::corner_names {
-  set view_file $::env(TILE_LIB_[string toupper $corner])
-  set handle [open $view_file]
-  set view [read $handle]
-  close $handle
-  foreach bound {min max} {
-    set pattern [string map [list BOUND $bound] {BOUND_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.]+)"}]
-    if {![regexp $pattern $view match value]} {
-      utl::error FLW 840 "no ${bound}_clock_tree_path in $view_file"
+  set table_file $::env(TILE_CLOCK_[string toupper $corner])
+  set handle [open $table_file]
+  set rows {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
     }
-    set ::tile_insertion($corner,$bound) $value
+    if {[llength $line] != 8 || ![string is double -strict [lindex $line 0]]} {
+      utl::error FLW 853 "unparsed line in $table_file: $line"
+    }
+    lappend rows [list [lindex $line 0] [lindex $line 6] [lindex $line 7]]
   }
-  utl::info FLW 845 [format "tile insertion at the %s corner %.1f to %.1f ps" $corner \
-    $::tile_insertion($corner,min) $::tile_insertion($corner,max)]
+  close $handle
+  if {[llength $rows] < 2} {
+    utl::error FLW 853 "$table_file holds [llength $rows] rows"
+  }
+  set ::tile_latency_table($corner) [lsort -real -index 0 $rows]
+  lassign [lindex $::tile_latency_table($corner) 0] transition low high
+  utl::info FLW 845 [format "tile latency at the %s corner %.1f to %.1f ps at %.0f ps of pin transition" \
+    $corner $low $high $transition]
 }
-set ::tile_insertion_min $::tile_insertion(slow,min)
-set ::tile_insertion_max $::tile_insertion(slow,max)
+
+# The tile's latency range at a transition at its clock pin, by linear interpolation between the table's rows.
+proc tile_latency {corner transition} {
+  set rows $::tile_latency_table($corner)
+  set first [lindex $rows 0 0]
+  set last [lindex $rows end 0]
+  if {$transition < $first || $transition > $last} {
+    utl::error FLW 853 [format "tile pin transition %.1f ps lies outside the %s table's %.0f to %.0f ps" \
+      $transition $corner $first $last]
+  }
+  foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+    lassign $lower t0 low0 high0
+    lassign $upper t1 low1 high1
+    if {$transition <= $t1} {
+      set weight [expr {($transition - $t0) / double($t1 - $t0)}]
+      return [list [expr {$low0 + $weight * ($low1 - $low0)}] [expr {$high0 + $weight * ($high1 - $high0)}]]
+    }
+  }
+}
+
+# The transition at a tile's clock pin. The slow corner's is taken at both corners, since a pin's slew property
+# gives the worst of the loaded corners. The fast corner has the smaller transition, and its table rises by
+# 2.7 ps at most from 50 to 100 ps (r22's tile), so the fast corner's figure reads a few ps late at most.
+proc tile_pin_transition {tile} {
+  set pin [pin_of $tile clk]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
 
 # CLOCK MUXES
 # Every register clock of the block comes through one of the muxes: the core mux for the top's core flops,
@@ -273,7 +307,11 @@ set register_below [latency_below $register_mux [register_pins clk_reg]]
 set tile_below {}
 foreach tile $tiles {
   set stub [expr {[arrival [pin_of $tile clk]] - [arrival [pin_of [mux_of_tile $tile] Y]]}]
-  lappend tile_below [list [expr {$stub + $::tile_insertion_min}] [expr {$stub + $::tile_insertion_max}]]
+  set transition [tile_pin_transition $tile]
+  lassign [tile_latency slow $transition] low high
+  lappend tile_below [list [expr {$stub + $low}] [expr {$stub + $high}]]
+  utl::info FLW 854 [format "%s: %.1f ps of transition at its clock pin, latency %.1f to %.1f ps" \
+    [$tile getName] $transition $low $high]
 }
 utl::info FLW 846 [format "below the core mux %.1f to %.1f ps, below the register mux %.1f to %.1f ps" \
   {*}$core_below {*}$register_below]
@@ -411,8 +449,8 @@ proc report_spread {label pins tiles} {
     }
     foreach tile $tiles {
       set pin_arrival [arrival_at [pin_of $tile clk] $corner]
-      lappend values [expr {$pin_arrival + $::tile_insertion($corner,min)}] \
-        [expr {$pin_arrival + $::tile_insertion($corner,max)}]
+      lassign [tile_latency $corner [tile_pin_transition $tile]] low high
+      lappend values [expr {$pin_arrival + $low}] [expr {$pin_arrival + $high}]
     }
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
@@ -464,6 +502,51 @@ set_case_analysis 0 [get_ports test_mode]
 set_dont_use $hold_cell
 detailed_placement
 check_placement
+
+# CLOCK TRUNK SPACING
+# In r22 the trunk from the tree's root to the clock muxes of tiles 5 to 7, one M5 wire of 173 um in the west
+# spine, ran beside signal wires at the kit's least spacing: 28.7 fF of its 36.6 fF was coupling, and it took
+# tiles 6 and 7 17 to 22 ps later than this stage had balanced them at its estimate. The north trunk (21.2 fF of
+# coupling in 31.4 fF) took tiles 0 and 1 5 to 9 ps later. The tree builder gives only the root nets its
+# non-default rule, the kit's widths at twice its spacing. Every net from a clock's source to an input of the
+# core, register and tile muxes now takes the same rule, so that the trunks' delay depends less on their
+# neighbours, as the tree's estimate assumes. The walk goes up through buffers and inverters and stops at a
+# port or at any other cell, such as the shift divider's flops.
+set trunk_rule [[$block findNet clk] getNonDefaultRule]
+if {$trunk_rule eq "NULL"} {
+  utl::error FLW 855 "the clock root net clk has no non-default rule"
+}
+set trunk_nets [dict create]
+foreach mux [concat [list $core_mux $register_mux] [lmap tile $tiles {mux_of_tile $tile}]] {
+  foreach input {A1 B1} {
+    set iterm [$mux findITerm $input]
+    while {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $trunk_nets [$net getName]]} {
+        break
+      }
+      dict set trunk_nets [$net getName] $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[$driver getInst] getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        break
+      }
+      set iterm [[$driver getInst] findITerm A]
+    }
+  }
+}
+set assigned 0
+dict for {name net} $trunk_nets {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $trunk_rule
+    incr assigned
+  }
+}
+utl::info FLW 856 [format "clock trunk: %d nets up from the mux inputs, %d given the rule %s" \
+  [dict size $trunk_nets] $assigned [$trunk_rule getName]]
 estimate_parasitics -placement
 report_tns
 report_wns

@@ -13,6 +13,8 @@ TILE_VIEWS ?= $(CURDIR)/build/dwe_tile/results/asap7/dwe_tile/base
 TILE_LEF ?= $(TILE_VIEWS)/dwe_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/dwe_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/dwe_tile_fast.lib
+TILE_CLOCK_SLOW ?= $(TILE_VIEWS)/dwe_tile_clock_slow.txt
+TILE_CLOCK_FAST ?= $(TILE_VIEWS)/dwe_tile_clock_fast.txt
 TILE_GDS ?= $(TILE_VIEWS)/6_final.gds
 TILE_SCAN_CHAINS ?= $(TILE_VIEWS)/scan_chains.txt
 
@@ -46,7 +48,8 @@ TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_COMMON) $(TOP_TILE_VIEWS) \
   $(addprefix flow/dwe_top/,stack.tcl die_area.tcl scan_swap.tcl macros.tcl blockages.tcl tile_cells.tcl pdn.tcl)
 TOP_PLACE_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_SCAN_CHAINS)) \
   $(addprefix flow/dwe_top/,pins.tcl global_place.tcl scan_stitch.tcl scan_crossings.tcl resize.tcl)
-TOP_CTS_INPUTS := $(TOP_CONFIG) $(addprefix flow/dwe_top/,cts_setup.tcl scan_crossings.tcl cts.tcl)
+TOP_CTS_INPUTS := $(TOP_CONFIG) $(TILE_CLOCK_SLOW) $(TILE_CLOCK_FAST) \
+  $(addprefix flow/dwe_top/,cts_setup.tcl scan_crossings.tcl cts.tcl clock_checks.tcl)
 TOP_ROUTE_INPUTS := $(TOP_CONFIG)
 TOP_FINISH_INPUTS := $(TOP_CONFIG) $(wildcard $(TILE_GDS)) $(addprefix flow/dwe_top/,final_report.tcl final_timing.tcl)
 TOP_ECO_INPUTS := $(TOP_CONFIG) flow/common/eco_parasitics.tcl \
@@ -93,7 +96,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-bumps top clean-top \
-  check-eco-slew-damaged
+  check-eco-slew-damaged check-clock-guard-damaged
 
 # Synthesis compares the canonical RTLIL that Yosys reads from the sources, so only files that the top
 # elaborates count.
@@ -115,7 +118,7 @@ top-place: top-floorplan top-bumps
 	$(call top_stage,place,floorplan,$(TOP_PLACE_INPUTS),rm -rf $(TOP_GP_VIEWS) && mkdir -p $(TOP_GP_VIEWS) && grep -v '^ *max_transition :' $(TILE_LIB_SLOW) > $(TOP_GP_VIEWS)/dwe_tile_slow.lib && grep -v '^ *max_transition :' $(TILE_LIB_FAST) > $(TOP_GP_VIEWS)/dwe_tile_fast.lib && $(TOP_GP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 top-cts: top-place
-	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),$(TOP_ORFS) do-cts)
+	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),$(TOP_ORFS) TILE_CLOCK_SLOW=$(TILE_CLOCK_SLOW) TILE_CLOCK_FAST=$(TILE_CLOCK_FAST) do-cts)
 
 top-route: top-cts
 	$(call top_stage,route,cts,$(TOP_ROUTE_INPUTS),$(TOP_ORFS) do-route)
@@ -148,6 +151,11 @@ check-eco-slew-damaged:
 	DAMAGE_IN=$(TOP_SLEW_SELFTEST_RESULTS)/6_1_fill.odb DAMAGE_OUT=$(TOP_SLEW_SELFTEST_RESULTS)/6_1_fill.odb \
 	  openroad -no_splash -exit -threads 2 tests/cases/weaken_long_driver.tcl
 	$(call check_must_fail,eco_slew,$(TOP_ORFS) WORK_HOME=$(TOP_SLEW_SELFTEST) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_slew.tcl ECO_SLEW_PASS=1 ECO_SLEW_PASSES=1 RUN_LOG_NAME_STEM=6_eco_slew_damaged,ECO: [0-9]+ pins over 288 ps after the last slew pass)
+
+# The tree stage's check that the core clock mux drives its output buffer alone must fail on a bad input: the
+# top's placed database, in which the mux still drives the core registers' clock net.
+check-clock-guard-damaged:
+	$(call check_must_fail,clock_guard,GUARD_ODB=$(TOP_RESULTS)/3_place.odb CLOCK_CHECKS=$(CURDIR)/flow/dwe_top/clock_checks.tcl openroad -no_splash -exit -threads 2 tests/cases/core_mux_guard.tcl,FLW-0852\] the core mux drives [0-9]+ loads)
 
 # bump feed points for the sign-off configuration, from the power grid of the floorplan
 top-bumps: top-floorplan
