@@ -135,6 +135,10 @@ For each of ``dwe_tile`` and ``dwe_top`` the Makefile builds these from a clean 
 * Liberty timing model for each mode and corner; the tile's models limit the slew at every input pin to
   320 ps less the largest slew that the tile's own wire adds behind a pin (305, 304 and 303 ps at SS, TT and
   FF in r21), so that the top's design repair and sign-off read the tile's pins against the kit's 320 ps;
+* the tile's clock latency for each corner by the transition at its clock pin (``dwe_tile_clock_slow.txt``,
+  ``_typical`` and ``_fast``): the earliest and latest early, late and mid arrival over its register clock
+  pins, since the Liberty models' clock tree path is taken with no transition at the pin (at SS the tile's
+  registers are clocked 14 to 16 ps later with the 90 ps that the top's muxes give the pin);
 * Verilog netlist;
 * SPEF;
 * SDC for func, shift and capture.

@@ -369,7 +369,11 @@ The top's clock trees start at the ``clk`` and ``clk_test`` pins at the middle o
 tree reaches the ten clock muxes, and behind the top's core mux it reaches the top's flops in both spines,
 balanced against the tiles' own latency so that arrival differs by at most 100 ps across the block. The core
 mux drives one clock buffer beside it, from which the top's own tree starts, so that the mux's load does not
-depend on where placement leaves the tree. Each phase
+depend on where placement leaves the tree. The tree stage counts each tile's latency at the transition that its
+mux gives the tile's clock pin, from a table by pin transition that the tile's views stage writes, since the
+Liberty models' clock tree path is taken with no transition at the pin. Every net from a clock's source to a
+mux input is routed at twice the kit's spacing, so that the trunks' delay depends little on their neighbours.
+Each phase
 buffer drives its own tree to the muxes of its two tiles, and ``clk_shift0`` also to the core and register
 muxes, each phase held to the same 100 ps spread.
 

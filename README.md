@@ -14,16 +14,16 @@ from the tile's GDS.
 
 <img src="doc/images/dwe_top.png" alt="dwe_top, routed" height="400">
 
-The routed top after its ECO (146.9 x 493.0 um, run r22), tiles 0 to 7 from north to south between the west and east spines,
+The routed top after its ECO (146.9 x 493.0 um, run r23), tiles 0 to 7 from north to south between the west and east spines,
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
 **The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (sized at
-56%: r17, r18, r19, r21 and r22 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml`
-on r22 passes 29 checks; slack, electrical (which reads the tile's input pins since r21), clocks, drc, ir and
+56%: r17, r18, r19, r21, r22 and r23 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml`
+on r23 passes 29 checks; slack, electrical (which reads the tile's input pins since r21), clocks, drc, ir and
 record all pass, and lvs stays open on its wells item, a tool fault listed in `signoff/pending` (`make
-check-wells` stands in), so the verdict is SIGNOFF OPEN. r22's figures passed `record` against r21's and were
+check-wells` stands in), so the verdict is SIGNOFF OPEN. r23's figures passed `record` against r22's and were
 then written as the record with `signoff run --record` and compared by one more run
-(runs/r22_core_mux_buffer.rst).
+(runs/r23_tile_latency_trunk_spacing.rst).
 
 ## Targets and measured results
 
@@ -31,24 +31,24 @@ then written as the record with `signoff run --record` and compared by one more 
 |---|---|---|---|
 | throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r17 sign-off |
 | pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r17 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c), r21 (abc6263), r22 (ff4c5bf) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c), r21 (abc6263), r22 (ff4c5bf), r23 (987de64) |
 | tile setup at SS and hold at FF, routed | 0 | setup met (sign-off slack); hold +4.4 ps | r16, r17 (bbf5072) |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +45.2 ps in func, hold +6.4 ps at FF in shift and capture, +10.4 ps in func (r21: +44.5, +4.5 and +11.8) | r22 (ff4c5bf) |
-| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +31.1 ps, func FF hold +6.1 ps (r21: +25.7 and +6.1; r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r22 (ff4c5bf), `make check-flat-timing` |
-| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 94.4 ps, clk_shift0 83.3, clk_shift1 54.7, clk_shift2 86.0, clk_shift3 54.0; FF: clk 72.0 ps (r21: clk 86.5 and 67.8, clk_shift0 91.5, clk_shift2 68.3) | r22, `make check-flat-clock-spread` |
-| data slew at the top | 0.32 ns, and 305 ps at SS at the tile's input pins | met on every pin, the tile's input pins among them since r21 (electrical, 19 of 19 items): the worst at SS is `test_clocks.tile_clock[0].mux.select_gate/A1`, 267.2 ps against 320 ps, so no tile pin is over 267.2 ps against its 305 ps; at TT and FF the worst is tile 1's `in_pair[43]`, 223.7 and 212.9 ps against 304 and 303 ps. The ECO's own slew check, which reads the tile's pins too, found that pin at 306.8 ps in its first pass, upsized two drivers and routed again, and found no limited pin over 267.2 ps in its second (r19, with no limit at the tile's pins: 125 of 640 over 320 ps, worst 573.3 ps) | r22 (ff4c5bf) |
-| clock slew at the top, TT | 60 ps | met, every clock pin (47.0 ps worst; r21: 48.2 ps) | r22 |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +49.0 ps in func, hold +5.5 ps at FF in shift and capture, +10.2 ps in func (r22: +45.2, +6.4 and +10.4) | r23 (987de64) |
+| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +57.5 ps, func FF hold +0.5 ps (r22: +31.1 and +6.1; r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r23 (987de64), `make check-flat-timing` |
+| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 72.6 ps, clk_shift0 80.8, clk_shift1 59.2, clk_shift2 53.7, clk_shift3 58.3; FF: clk 40.9 ps (r22: clk 94.4 and 72.0, clk_shift0 83.3, clk_shift2 86.0) | r23, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns, and 305 ps at SS at the tile's input pins | met on every pin, the tile's input pins among them since r21 (electrical, 19 of 19 items): the worst at SS is `test_clocks.tile_clock[0].mux.select_gate/A1`, 277.1 ps against 320 ps, so no tile pin is over 277.1 ps against its 305 ps; at TT the worst is tile 1's `in_valid`, 220.6 ps against 304 ps, and at FF `_12411_/A2`, 227.3 ps against 320 ps. The ECO's own slew check, which reads the tile's pins too, found tile 1's `in_valid` at 307.0 ps in its first pass, upsized its driver and routed again, and found no limited pin over 277.1 ps in its second (r19, with no limit at the tile's pins: 125 of 640 over 320 ps, worst 573.3 ps) | r23 (987de64) |
+| clock slew at the top, TT | 60 ps | met, every clock pin (48.8 ps worst; r22: 47.0 ps) | r23 |
 | tile outline and utilization | 2:1 at 60% | 104.76 x 52.38 um; 55.7% placed, 64.6% routed (sized at 60% in r08 to r15: 59.9% placed, 69.3% routed, which the target check failed) | r16, r17, `scripts/check_targets.tcl` (15 of 15) |
-| channels between tiles | at most 12 um | 8.10 um | r22, `scripts/check_targets.tcl` |
-| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r22, `make scan-sim` |
-| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r22, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.11%, top 6.72% (r21: 6.69%) | r22, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.43 mW at SS): VDD 2.09%, VSS 2.12% (tile 2.98 and 2.82 mV plus top 10.19 and 10.55 mV); shift peak (35.66 mW): VDD 1.07%, VSS 1.08% (r21: 2.09%, 1.99%, 1.04%, 1.04%); sign-off's ir check passes (0.74% and 0.92% against its 1.6%) | r22, `make ir-maps`; sign-off r22 |
-| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.29%, VSS 1.34% (8.15 and 8.44 mV, the 1.25x map's top drop divided by 1.25; r21: 1.29% and 1.23%; r13, before the denser upper grid: 1.65% and 1.70%) | r22, `make ir-maps` |
-| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r22 (both levels' sign-off) |
-| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r22 (signoff 1.6d) |
+| channels between tiles | at most 12 um | 8.10 um | r23, `scripts/check_targets.tcl` |
+| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r23, `make scan-sim` |
+| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r23, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.11%, top 6.95% (r22: 6.72%) | r23, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.40 mW at SS): VDD 2.09%, VSS 2.11% (tile 2.98 and 2.82 mV plus top 10.18 and 10.47 mV); shift peak (35.64 mW): VDD 1.00%, VSS 0.98% (r22: 2.09%, 2.12%, 1.07%, 1.08%); sign-off's ir check passes (0.70% and 0.92% against its 1.6%) | r23, `make ir-maps`; sign-off r23 |
+| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.29%, VSS 1.33% (8.14 and 8.38 mV, the 1.25x map's top drop divided by 1.25; r22: 1.29% and 1.34%; r13, before the denser upper grid: 1.65% and 1.70%) | r23, `make ir-maps` |
+| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r23 (both levels' sign-off) |
+| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r23 (signoff 1.6d) |
 
-The map of the functional peak's VDD drop on r22, made by `scripts/ir_maps.py`, is
+The map of the functional peak's VDD drop on r23, made by `scripts/ir_maps.py`, is
 `doc/images/ir_functional_vdd.png`.
 
 ## Size
@@ -56,7 +56,7 @@ The map of the functional peak's VDD drop on r22, made by `scripts/ir_maps.py`, 
 The first synthesis at DEPTH 32 gave about 10,200 cells per tile against a planned 27,000, and no DEPTH in the
 allowed range of 24 to 40 comes within 10%. DEPTH is therefore 40, the nearest, and the corrected planned size
 is the measured one: 21,659 placed instances per tile after routing and its ECO (r16; 21,891 when sized at
-60%, r08), and 12,235 cells of the top's own after routing and its ECO (r22; 11,869 in r17), about 185,000 in all with taps
+60%, r08), and 12,296 cells of the top's own after routing and its ECO (r23; 11,869 in r17), about 185,000 in all with taps
 instead of 233,000 (runs r01 to r17).
 Nothing was padded or cut.
 
@@ -117,24 +117,40 @@ review finding or a failing test.
 ## Status
 
 Closed: RTL of every unit at full size (bench 13 of 13 items, coverage 100% of lines and branches, mutants 28 of
-30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17, r19, r21, r22); both levels
+30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17, r19, r21, r22, r23); both levels
 routed to GDS; the top's timing in every mode and corner by sign-off and, flat across both levels, by `make
-check-flat-timing` (r22); flat clock spread within 100 ps for every clock (r22); the IR drop of both peaks
-(r22); the tile's utilization near 60%
+check-flat-timing` (r23); flat clock spread within 100 ps for every clock (r23, at most 80.8 ps); the IR drop
+of both peaks (r23); the tile's utilization near 60%
 placed and routed (r16); shift and capture simulation of all 32 chains on the routed netlists.
 
 Open (the first item is the row in `signoff/pending`):
 
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
-  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21 and r22, unchanged (744
+  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21, r22 and r23, unchanged (744
   n-wells).
-* weakness, from r22: the flat clock spread of `clk` at SS is 94.4 ps of the 100 ps allowed (r21: 86.5), from
-  the top's earliest register (`return_path.return_data[142]`, 485.4 ps) to tile 7's latest (579.8 ps). The
-  tree stage balances the branches by placement parasitics, by which the spread was 70.8 ps in both r21 and
-  r22; nothing in the flow aims the routed spread at the middle of its window, so its margin follows the
-  route (runs/r22_core_mux_buffer.rst).
-* not seen to fail: the tree stage's guard (FLW-852) that the core clock mux drives only its buffer after the
-  buffer goes in. It sits inside the tree stage and has not been run on a bad input.
+* weakness, from r23: flat timing reads the functional hold at FF at +0.5 ps (r22: +6.1), on `pair_window`
+  into `lane_port[0].port.head_old`, a path of the top alone that sign-off reads at +10.2 ps. Flat timing
+  counts the pair ports' budgets from the mean clock arrival over every register, the tiles' among them
+  (`constraints/dwe_top.sdc`); with the tiles no longer later than the top's own registers that mean lies
+  nearer the top's registers' arrival. This is reasoned from the constraints and was not measured apart
+  (runs/r23_tile_latency_trunk_spacing.rst).
+* weakness, from r23: the tree stage's estimate prices every clock wire at M5's resistance and capacitance,
+  and with the trunks at double spacing it reads the long trunks slower than they route: tiles 0 and 7, at
+  the trunks' far ends, are now the earliest and tiles 3 and 4 the latest, and the tiles' earliest registers
+  lie 23 ps apart at SS (r22: 25 ps, tiles 6 and 7 the latest). Nothing in the flow measures the routed
+  arrivals against the estimate's (runs/r23_tile_latency_trunk_spacing.rst).
+
+Closed in r23: the flat clock spread's margin. In r22 the spread of `clk` at SS was 94.4 ps of the 100 ps
+allowed, where the tree stage's estimate read 70.8 ps. The tiles' Liberty views give their latency with no
+transition at the clock pin, and the top's muxes drive it with about 90 ps, with which the tile's registers
+are clocked 14 to 16 ps later; and the tree builder's 173 um trunk to tiles 5 to 7 ran at the kit's least
+spacing beside the west spine's signal wires, with 28.7 of its 36.6 fF in coupling. The tile's views stage
+now writes the tile's latency by pin transition (`dwe_tile_clock_*.txt`, a hand-off view too), the tree stage
+reads each tile's latency at its own pin's transition, and every net from a clock's source to a mux input is
+routed at the tree root's double spacing. The spread is 72.6 ps, and the worst of every clock and corner is
+`clk_shift0` at SS, 80.8 ps. The tree stage's guard that the core mux drives its output buffer alone
+(FLW-852) now has a bad input: `make check-clock-guard-damaged` runs it on the top's placed database, where
+it fails with 864 loads (runs/r23_tile_latency_trunk_spacing.rst).
 
 Closed in r22: the core clock mux's load. The mux, an AO22x2, roots the top's own tree; the tree builder moves
 it to the middle of the tree's first cells, so its load followed how far apart placement left them (r20: 27.8
@@ -164,8 +180,8 @@ extraction so no longer leaves the ECO. The check fails, as it must, on long net
 (`make check-selftest`). Its bad input weakens the drivers of the ten longest nets after the extraction: on
 r20's layout the earlier version, which weakened one driver before the extraction, passed, because the weaker
 cell's pin lay off the routed wire and the extraction dropped the net; the present one failed there with 22
-pins over 288 ps, worst 462.8 ps, on r21's layout with 7 pins over, worst 538.4 ps, and on r22's with 5,
-worst 492.8 ps. On r19's layout the
+pins over 288 ps, worst 462.8 ps, on r21's layout with 7 pins over, worst 538.4 ps, on r22's with 5,
+worst 492.8 ps, and on r23's with 5, worst 531.2 ps. On r19's layout the
 earlier version failed at 701.9 ps; the present one has not been run on r19's layout. The passes only size
 drivers, so a slew set by the wire itself stops the stage instead of being repaired.
 
@@ -196,7 +212,12 @@ both levels now hash each stage's command too. Every step then passed but the to
 with 29 checks passing, record among them. r22 put a buffer at the core clock mux's output: `make signoff`
 with the tile and the top's placement current, the top rebuilt from its tree stage: 22 steps passed and one
 was open, the top's sign-off, SIGNOFF OPEN with 29 checks passing, record among them against r21's figures;
-`signoff run --record` then wrote r22's figures, and one more run compared them.
+`signoff run --record` then wrote r22's figures, and one more run compared them. r23 read the tile's latency
+at its pin's transition and routed the clock trunks at double spacing: the tile's views stage (its Liberty
+views and LEF unchanged) and the top's tree stage ran first on their own, then `make signoff` with the top
+rebuilt from its routing: 22 steps passed and one was open; the top's
+sign-off read SIGNOFF OPEN with 29 checks passing, record among them against r22's figures, and `signoff run
+--record` then wrote r23's figures, which one more run compared.
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
