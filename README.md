@@ -131,14 +131,23 @@ Open (the first item is the row in `signoff/pending`):
 * weakness, from r23: flat timing reads the functional hold at FF at +0.5 ps (r22: +6.1), on `pair_window`
   into `lane_port[0].port.head_old`, a path of the top alone that sign-off reads at +10.2 ps. Flat timing
   counts the pair ports' budgets from the mean clock arrival over every register, the tiles' among them
-  (`constraints/dwe_top.sdc`); with the tiles no longer later than the top's own registers that mean lies
-  nearer the top's registers' arrival. This is reasoned from the constraints and was not measured apart
+  (`constraints/dwe_top.sdc`), and sign-off, timing the top alone, over the top's own. Read from r23's two
+  hold reports of the path (flat timing's and sign-off's at func FF), the data path and the capture clock
+  agree (capture at 317.5 ps), and the reference registers differ: flat timing counts the input from
+  `return_path.res_data[106]`, clocked at 260.8 ps, and sign-off from `lane_port[3].port.slot_fields[89]`,
+  clocked at 270.6 ps, 9.8 ps later. A read-only probe of r23's flat timing, not part of the flow, found 137
+  hold endpoints behind the pair and scan inputs under 15 ps at func FF, 6 at TT and none at SS
   (runs/r23_tile_latency_trunk_spacing.rst).
 * weakness, from r23: the tree stage's estimate prices every clock wire at M5's resistance and capacitance,
   and with the trunks at double spacing it reads the long trunks slower than they route: tiles 0 and 7, at
   the trunks' far ends, are now the earliest and tiles 3 and 4 the latest, and the tiles' earliest registers
   lie 23 ps apart at SS (r22: 25 ps, tiles 6 and 7 the latest). Nothing in the flow measures the routed
   arrivals against the estimate's (runs/r23_tile_latency_trunk_spacing.rst).
+* weakness: the top's content stamps (`flow/dwe_top/top.mk`) hash the tile views' paths as they stand, where
+  the stage commands are hashed with the checkout's path taken out, so a checkout at another path rebuilds the
+  top from its synthesis although no input changed. Seen once, when a second checkout beside this one started
+  the top's synthesis again; the run was stopped. Left as it is, since a change to the hashed text rebuilds the
+  top from its synthesis here too.
 
 Closed in r23: the flat clock spread's margin. In r22 the spread of `clk` at SS was 94.4 ps of the 100 ps
 allowed, where the tree stage's estimate read 70.8 ps. The tiles' Liberty views give their latency with no
