@@ -29,9 +29,9 @@ CHECK_SPREAD = LEVEL=$(CHECK_LEVEL) ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=$(CH
   $(CURDIR)/scripts/check_clock_spread.tcl
 
 .PHONY: check-wells checks check-fourstate check-cells check-clock-spread check-selftest check-targets
-.PHONY: check-flat-timing check-flat-clock-spread
+.PHONY: check-flat-timing check-flat-clock-spread check-trunk-estimate check-trunk-estimate-damaged
 
-checks: check-fourstate check-cells check-clock-spread check-flat-timing check-flat-clock-spread
+checks: check-fourstate check-cells check-clock-spread check-flat-timing check-flat-clock-spread check-trunk-estimate
 
 check-fourstate:
 	@mkdir -p $(CHECKS_WORK)
@@ -151,6 +151,38 @@ check-flat-clock-spread:
 	if [ $$failed = 0 ]; then echo "FLAT CLOCK SPREAD PASS"; else echo "FLAT CLOCK SPREAD FAIL"; fi; \
 	exit $$failed
 
+# TRUNK ESTIMATE
+# The top's tree stage balances its clock muxes' outputs with its own figures for the trunks; this compares
+# them with the routed trunks, one session a corner on each side (scripts/check_trunk_estimate.tcl).
+TRUNK_RESULTS ?= $(CURDIR)/build/dwe_top/results/asap7/dwe_top/base
+TRUNK_CTS_SCRIPT ?= $(CURDIR)/flow/dwe_top/cts.tcl
+TRUNK_WORK ?= $(CHECKS_WORK)/trunk
+TRUNK_LIBERTY_slow = $(TILE_LIB_SLOW)
+TRUNK_LIBERTY_fast = $(TILE_LIB_FAST)
+# $(1) corner, $(2) side: estimate or routed
+TRUNK_SESSION = CORNER=$(1) SOURCE=$(2) LIBERTY='$(LIBERTY_$(1))' EXTRA_LIBERTY='$(TRUNK_LIBERTY_$(1))' \
+  SDC=$(CURDIR)/constraints/dwe_top.sdc TABLE=$(TRUNK_WORK)/estimate_$(1).txt CTS_SCRIPT=$(TRUNK_CTS_SCRIPT) \
+  $(if $(TRUNK_WIRES_CASE),TRUNK_WIRES_CASE=$(TRUNK_WIRES_CASE)) \
+  ODB=$(TRUNK_RESULTS)/$(if $(filter estimate,$(2)),4_cts.odb,6_final.odb) SPEF=$(TRUNK_RESULTS)/6_final.spef \
+  $(CHECK_OPENROAD) $(CURDIR)/scripts/check_trunk_estimate.tcl > $(TRUNK_WORK)/$(2)_$(1).log 2>&1
+
+check-trunk-estimate:
+	@rm -rf $(TRUNK_WORK) && mkdir -p $(TRUNK_WORK)
+	@failed=0; \
+	$(foreach corner,slow fast, \
+	  if $(call TRUNK_SESSION,$(corner),estimate) && $(call TRUNK_SESSION,$(corner),routed); then \
+	    grep -E '^(PASS|FAIL|note)' $(TRUNK_WORK)/estimate_$(corner).log $(TRUNK_WORK)/routed_$(corner).log; \
+	  else \
+	    grep -hE '^(PASS|FAIL|note)|Error' $(TRUNK_WORK)/estimate_$(corner).log $(TRUNK_WORK)/routed_$(corner).log; \
+	    echo "trunk estimate $(corner) failed (logs: $(TRUNK_WORK))"; \
+	    failed=1; \
+	  fi;) \
+	if [ $$failed = 0 ]; then echo "TRUNK ESTIMATE PASS"; else echo "TRUNK ESTIMATE FAIL"; fi; \
+	exit $$failed
+
+check-trunk-estimate-damaged:
+	$(call check_must_fail,trunk_estimate,$(MAKE) --no-print-directory check-trunk-estimate TRUNK_WORK=$(CHECKS_WORK)/trunk_damaged TRUNK_WIRES_CASE=$(CURDIR)/tests/cases/trunk_wires_m5.tcl,^FAIL  (slow|fast) clk)
+
 # SELF-TEST
 # Each check runs on its bad input and must fail there with its own failure line, not by crashing.
 # $(1) name, $(2) command, $(3) pattern of the failure line
@@ -181,6 +213,7 @@ check-selftest:
 	$(MAKE) --no-print-directory check-eco-slew-damaged
 	$(MAKE) --no-print-directory check-views-damaged
 	$(MAKE) --no-print-directory check-clock-guard-damaged
+	$(MAKE) --no-print-directory check-trunk-estimate-damaged
 
 # floorplan and scan targets of a placed or routed level; the top reads the tile's chain order
 CHECK_TARGETS_ODB ?= $(CHECK_RESULTS)/3_place.odb

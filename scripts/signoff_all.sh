@@ -81,6 +81,7 @@ wait
     step dwe_top-targets make check-targets CHECK_LEVEL=dwe_top CHECK_TARGETS_ODB=$PWD/$results/6_final.odb
     step dwe_top-cells make check-cells CHECK_LEVEL=dwe_top
     step dwe_top-clock-spread make check-clock-spread CHECK_LEVEL=dwe_top
+    step trunk-estimate make check-trunk-estimate
     step dwe_top-wells make check-wells CHECK_LEVEL=dwe_top
     step wells-damaged make check-wells-damaged CHECK_LEVEL=dwe_top
     step flat-timing make check-flat-timing
@@ -98,7 +99,7 @@ wait
 # every step must have left its result
 expected=(tile top power-sources tile-signoff dwe_tile-targets dwe_tile-cells dwe_tile-clock-spread fourstate
     shift-sim-tile-damaged capture-sim-tile-damaged top-signoff dwe_top-targets dwe_top-cells
-    dwe_top-clock-spread dwe_top-wells wells-damaged flat-timing flat-clock-spread selftest scan-sim
+    dwe_top-clock-spread trunk-estimate dwe_top-wells wells-damaged flat-timing flat-clock-spread selftest scan-sim
     capture-sim-top-damaged ir-maps ir-maps-damaged)
 passed=0
 open=0

@@ -416,6 +416,25 @@ proc fine_trim {label branches target tolerance} {
     $label $swapped [expr {[tcl::mathfunc::max {*}$now] - [tcl::mathfunc::min {*}$now]}] $::delay_cells]
 }
 
+# TRUNK WIRES
+# Every net from a clock's source to a mux input is routed at the tree root's non-default rule (CLOCK TRUNK
+# SPACING, below), while this stage's estimate prices every clock wire at M5's figures, 19.3 ohm/um and 0.172
+# fF/um, which are those of a wire at the kit's least spacing. In r23's flow extraction of the final database,
+# the clock nets at that rule and over 20 um long came to 21.8 ohm/um and 0.107 fF/um (1,168 um in all), and the
+# nets at the default rule to 41.5 ohm/um and 0.159 fF/um (1,242 um). With every clock wire at M5's figures the
+# balance had read the long trunks slower than they routed: flat timing found tiles 0 and 7, at the far ends of
+# both trunks, the earliest and tiles 3 and 4 the latest, their earliest registers 23 ps apart at SS. The mux
+# inputs are therefore balanced with the clock wires at the trunk's figures, while the latency below each mux
+# was measured above at M5's, as before; design and timing repair keep M5's.
+proc trunk_wires {} {
+  set_wire_rc -clock -resistance 2.18e-2 -capacitance 1.07e-1
+}
+
+proc tree_wires {} {
+  set_wire_rc -clock -layer M5
+}
+
+trunk_wires
 set_case_analysis 0 [get_ports test_mode]
 set branches [list [list $core_mux B1 {*}$core_below]]
 foreach tile $tiles below $tile_below {
@@ -439,23 +458,46 @@ for {set phase 1} {$phase < 4} {incr phase} {
 set_case_analysis 0 [get_ports test_mode]
 
 # SPREAD BY CLOCK
-# Registers of the top, and the registers of each tile as its pin arrival plus its Liberty range, at each corner.
-proc report_spread {label pins tiles} {
+# The stage's estimate of each clock's registers at each corner: each branch at the trunk's figures up to its
+# mux's output and at M5's below it. Registers of the top are grouped by the mux above them; a tile's registers
+# are its pin's arrival plus its latency range at its pin's transition.
+proc mux_outputs {muxes} {
+  set found {}
+  foreach mux $muxes {
+    dict set found [$mux getName] [corner_arrivals [pin_of $mux Y]]
+  }
+  return $found
+}
+
+# The arrival at a pin below a mux, measured with M5's figures, moved by the mux output's arrival at the trunk's.
+proc composite_arrival {pin mux trunk corner} {
+  return [expr {[arrival_at $pin $corner] - [arrival_at [pin_of $mux Y] $corner] \
+    + [dict get $trunk [$mux getName] $corner]}]
+}
+
+proc report_spread {label groups tiles trunk} {
   foreach corner $::corner_names {
-    set values [lmap pin $pins {arrival_at $pin $corner}]
+    set values {}
+    foreach group $groups {
+      lassign $group mux pins
+      foreach pin $pins {
+        lappend values [composite_arrival $pin $mux $trunk $corner]
+      }
+    }
+    set count [llength $values]
     set top_range none
-    if {[llength $values] > 0} {
+    if {$count > 0} {
       set top_range [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
     foreach tile $tiles {
-      set pin_arrival [arrival_at [pin_of $tile clk] $corner]
+      set pin_arrival [composite_arrival [pin_of $tile clk] [mux_of_tile $tile] $trunk $corner]
       lassign [tile_latency $corner [tile_pin_transition $tile]] low high
       lappend values [expr {$pin_arrival + $low}] [expr {$pin_arrival + $high}]
     }
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     utl::info FLW 843 [format "%s at the %s corner: %d top registers %s, with %d tiles %.1f to %.1f ps, spread %.1f ps" \
-      $label $corner [llength $pins] $top_range [llength $tiles] $low $high [expr {$high - $low}]]
+      $label $corner $count $top_range [llength $tiles] $low $high [expr {$high - $low}]]
   }
 }
 
@@ -469,16 +511,44 @@ proc tiles_of_clock {tiles clock_name} {
   return $found
 }
 
+set all_muxes [concat [list $core_mux $register_mux] [lmap tile $tiles {mux_of_tile $tile}]]
+set core_pins [register_pins clk]
+set register_block_pins [register_pins clk_reg]
 measure_again
-report_spread clk [register_pins clk] $tiles
+set trunk [mux_outputs $all_muxes]
+tree_wires
+measure_again
+report_spread clk [list [list $core_mux $core_pins]] $tiles $trunk
+
+# In the shift modes the top's registers on clk_shift0 are those below the core and the register muxes.
 set_case_analysis 1 [get_ports test_mode]
+trunk_wires
 measure_again
-for {set phase 0} {$phase < 4} {incr phase} {
-  set pins {}
-  if {$phase == 0} {
-    set pins [register_pins clk_shift0]
+set trunk [mux_outputs $all_muxes]
+tree_wires
+measure_again
+set below_mux [dict create]
+foreach pin $core_pins {
+  dict set below_mux [get_full_name $pin] core
+}
+foreach pin $register_block_pins {
+  dict set below_mux [get_full_name $pin] register
+}
+set shift_core {}
+set shift_register {}
+foreach pin [register_pins clk_shift0] {
+  set name [get_full_name $pin]
+  if {![dict exists $below_mux $name]} {
+    utl::error FLW 857 "clk_shift0 register clock pin $name lies below neither the core nor the register mux"
   }
-  report_spread clk_shift$phase $pins [tiles_of_clock $tiles clk_shift$phase]
+  lappend shift_[dict get $below_mux $name] $pin
+}
+for {set phase 0} {$phase < 4} {incr phase} {
+  set groups {}
+  if {$phase == 0} {
+    set groups [list [list $core_mux $shift_core] [list $register_mux $shift_register]]
+  }
+  report_spread clk_shift$phase $groups [tiles_of_clock $tiles clk_shift$phase] $trunk
 }
 set_case_analysis 0 [get_ports test_mode]
 
@@ -505,9 +575,9 @@ check_placement
 
 # CLOCK TRUNK SPACING
 # In r22 the trunk from the tree's root to the clock muxes of tiles 5 to 7, one M5 wire of 173 um in the west
-# spine, ran beside signal wires at the kit's least spacing: 28.7 fF of its 36.6 fF was coupling, and it took
-# tiles 6 and 7 17 to 22 ps later than this stage had balanced them at its estimate. The north trunk (21.2 fF of
-# coupling in 31.4 fF) took tiles 0 and 1 5 to 9 ps later. The tree builder gives only the root nets its
+# spine, ran beside signal wires at the kit's least spacing: 28.7 fF of its 36.6 fF was coupling, and the inputs
+# of the muxes of tiles 6 and 7 came 17.9 and 16.6 ps later than this stage had estimated. The north trunk (21.2
+# fF of coupling in 31.4 fF) took those of tiles 0 and 1 4.5 and 8.8 ps later. The tree builder gives only the root nets its
 # non-default rule, the kit's widths at twice its spacing. Every net from a clock's source to an input of the
 # core, register and tile muxes now takes the same rule, so that the trunks' delay depends less on their
 # neighbours, as the tree's estimate assumes. The walk goes up through buffers and inverters and stops at a
