@@ -372,7 +372,9 @@ mux drives one clock buffer beside it, from which the top's own tree starts, so 
 depend on where placement leaves the tree. The tree stage counts each tile's latency at the transition that its
 mux gives the tile's clock pin, from a table by pin transition that the tile's views stage writes, since the
 Liberty models' clock tree path is taken with no transition at the pin. Every net from a clock's source to a
-mux input is routed at twice the kit's spacing, so that the trunks' delay depends little on their neighbours.
+mux input is routed at twice the kit's spacing, so that the trunks' delay depends little on their neighbours,
+and the tree stage balances the mux inputs with those trunks at the wire figures that they are extracted at,
+not at those of a wire at the least spacing; ``make check-trunk-estimate`` compares the two at every mux.
 Each phase
 buffer drives its own tree to the muxes of its two tiles, and ``clk_shift0`` also to the core and register
 muxes, each phase held to the same 100 ps spread.

@@ -31,6 +31,7 @@ r20    both      tile pin limit, trial  +14.2      0         +3.8      0        
 r21    both      tile pin limit, GP     +44.5      0         +4.5      0         0      1,925 + 8     r21
 r22    both      core mux buffer        +45.2      0         +6.4      0         0      1,927 + 8     r22
 r23    both      tile latency, trunks   +49.0      0         +5.5      0         0      1,932 + 8     r23
+r24    both      trunk estimate         +42.4      0         +5.7      0         0      1,934 + 8     r24
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -59,3 +60,6 @@ the top's sign-off figures, which passed ``record`` against r21's and were then 
 r23 reads the tile's latency at its pin's transition and routes the clock trunks at double spacing, with the top
 rebuilt from its tree stage; its slack and hold are the top's sign-off figures, which passed ``record`` against
 r22's and were then recorded with ``signoff run --record``.
+r24 balances the clock mux inputs with the trunks at their routed wire figures, with the top rebuilt from its
+tree stage; its slack and hold are the top's sign-off figures, which passed ``record`` against r23's and were
+then recorded with ``signoff run --record``.

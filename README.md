@@ -14,16 +14,16 @@ from the tile's GDS.
 
 <img src="doc/images/dwe_top.png" alt="dwe_top, routed" height="400">
 
-The routed top after its ECO (146.9 x 493.0 um, run r23), tiles 0 to 7 from north to south between the west and east spines,
+The routed top after its ECO (146.9 x 493.0 um, run r24), tiles 0 to 7 from north to south between the west and east spines,
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
 **The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (sized at
-56%: r17, r18, r19, r21, r22 and r23 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml`
-on r23 passes 29 checks; slack, electrical (which reads the tile's input pins since r21), clocks, drc, ir and
+56%: r17, r18, r19, r21, r22, r23 and r24 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml`
+on r24 passes 29 checks; slack, electrical (which reads the tile's input pins since r21), clocks, drc, ir and
 record all pass, and lvs stays open on its wells item, a tool fault listed in `signoff/pending` (`make
-check-wells` stands in), so the verdict is SIGNOFF OPEN. r23's figures passed `record` against r22's and were
+check-wells` stands in), so the verdict is SIGNOFF OPEN. r24's figures passed `record` against r23's and were
 then written as the record with `signoff run --record` and compared by one more run
-(runs/r23_tile_latency_trunk_spacing.rst).
+(runs/r24_trunk_estimate.rst).
 
 ## Targets and measured results
 
@@ -31,24 +31,24 @@ then written as the record with `signoff run --record` and compared by one more 
 |---|---|---|---|
 | throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r17 sign-off |
 | pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r17 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c), r21 (abc6263), r22 (ff4c5bf), r23 (987de64) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c), r21 (abc6263), r22 (ff4c5bf), r23 (987de64), r24 (b3019b8) |
 | tile setup at SS and hold at FF, routed | 0 | setup met (sign-off slack); hold +4.4 ps | r16, r17 (bbf5072) |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +49.0 ps in func, hold +5.5 ps at FF in shift and capture, +10.2 ps in func (r22: +45.2, +6.4 and +10.4) | r23 (987de64) |
-| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +57.5 ps, func FF hold +0.5 ps (r22: +31.1 and +6.1; r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r23 (987de64), `make check-flat-timing` |
-| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 72.6 ps, clk_shift0 80.8, clk_shift1 59.2, clk_shift2 53.7, clk_shift3 58.3; FF: clk 40.9 ps (r22: clk 94.4 and 72.0, clk_shift0 83.3, clk_shift2 86.0) | r23, `make check-flat-clock-spread` |
-| data slew at the top | 0.32 ns, and 305 ps at SS at the tile's input pins | met on every pin, the tile's input pins among them since r21 (electrical, 19 of 19 items): the worst at SS is `test_clocks.tile_clock[0].mux.select_gate/A1`, 277.1 ps against 320 ps, so no tile pin is over 277.1 ps against its 305 ps; at TT the worst is tile 1's `in_valid`, 220.6 ps against 304 ps, and at FF `_12411_/A2`, 227.3 ps against 320 ps. The ECO's own slew check, which reads the tile's pins too, found tile 1's `in_valid` at 307.0 ps in its first pass, upsized its driver and routed again, and found no limited pin over 277.1 ps in its second (r19, with no limit at the tile's pins: 125 of 640 over 320 ps, worst 573.3 ps) | r23 (987de64) |
-| clock slew at the top, TT | 60 ps | met, every clock pin (48.8 ps worst; r22: 47.0 ps) | r23 |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +42.4 ps in func, hold +5.7 ps at FF in shift and capture, +11.4 ps in func (r23: +49.0, +5.5 and +10.2) | r24 (b3019b8) |
+| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +51.2 ps, func FF hold +5.3 ps (r23: +57.5 and +0.5; r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r24 (b3019b8), `make check-flat-timing` |
+| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 66.4 ps, clk_shift0 55.8, clk_shift1 60.5, clk_shift2 54.1, clk_shift3 54.1; FF: clk 48.2 ps (r23: clk 72.6 and 40.9, clk_shift0 80.8, clk_shift1 59.2, clk_shift2 53.7, clk_shift3 58.3; r22: clk 94.4) | r24, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns, and 305 ps at SS at the tile's input pins | met on every pin, the tile's input pins among them since r21 (electrical, 19 of 19 items): the worst at SS is tile 6's `in_pair[11]`, 260.6 ps against its 305 ps; at TT and FF the worst is `_12342_/B1`, 237.3 and 236.3 ps against 320 ps. The ECO's own slew check, which reads the tile's pins too, found no limited pin over 275.5 ps in its first pass, at `test_clocks.tile_clock[0].mux.select_gate/A1` (r23: 277.1 ps at sign-off on that pin; r19, with no limit at the tile's pins: 125 of 640 over 320 ps, worst 573.3 ps) | r24 (b3019b8) |
+| clock slew at the top, TT | 60 ps | met, every clock pin (53.9 ps worst, at `scan_tile_entry_31/CLK`; r23: 48.8 ps on the same pin) | r24 |
 | tile outline and utilization | 2:1 at 60% | 104.76 x 52.38 um; 55.7% placed, 64.6% routed (sized at 60% in r08 to r15: 59.9% placed, 69.3% routed, which the target check failed) | r16, r17, `scripts/check_targets.tcl` (15 of 15) |
-| channels between tiles | at most 12 um | 8.10 um | r23, `scripts/check_targets.tcl` |
-| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r23, `make scan-sim` |
-| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r23, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.11%, top 6.95% (r22: 6.72%) | r23, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.40 mW at SS): VDD 2.09%, VSS 2.11% (tile 2.98 and 2.82 mV plus top 10.18 and 10.47 mV); shift peak (35.64 mW): VDD 1.00%, VSS 0.98% (r22: 2.09%, 2.12%, 1.07%, 1.08%); sign-off's ir check passes (0.70% and 0.92% against its 1.6%) | r23, `make ir-maps`; sign-off r23 |
-| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.29%, VSS 1.33% (8.14 and 8.38 mV, the 1.25x map's top drop divided by 1.25; r22: 1.29% and 1.34%; r13, before the denser upper grid: 1.65% and 1.70%) | r23, `make ir-maps` |
-| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r23 (both levels' sign-off) |
-| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r23 (signoff 1.6d) |
+| channels between tiles | at most 12 um | 8.10 um | r24, `scripts/check_targets.tcl` |
+| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r24, `make scan-sim` |
+| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r24, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.11%, top 7.01% (r23: 6.95%) | r24, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.43 mW at SS): VDD 2.09%, VSS 2.12% (tile 2.98 and 2.82 mV plus top 10.18 and 10.50 mV); shift peak (35.65 mW): VDD 1.00%, VSS 0.98% (r23: 2.09%, 2.11%, 1.00%, 0.98%); sign-off's ir check passes (0.73% and 0.91% against its 1.6%) | r24, `make ir-maps`; sign-off r24 |
+| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.29%, VSS 1.33% (8.14 and 8.40 mV, the 1.25x map's top drop divided by 1.25; r23: 1.29% and 1.33%; r13, before the denser upper grid: 1.65% and 1.70%) | r24, `make ir-maps` |
+| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r24 (both levels' sign-off) |
+| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r24 (signoff 1.6d) |
 
-The map of the functional peak's VDD drop on r23, made by `scripts/ir_maps.py`, is
+The map of the functional peak's VDD drop on r24, made by `scripts/ir_maps.py`, is
 `doc/images/ir_functional_vdd.png`.
 
 ## Size
@@ -56,7 +56,7 @@ The map of the functional peak's VDD drop on r23, made by `scripts/ir_maps.py`, 
 The first synthesis at DEPTH 32 gave about 10,200 cells per tile against a planned 27,000, and no DEPTH in the
 allowed range of 24 to 40 comes within 10%. DEPTH is therefore 40, the nearest, and the corrected planned size
 is the measured one: 21,659 placed instances per tile after routing and its ECO (r16; 21,891 when sized at
-60%, r08), and 12,296 cells of the top's own after routing and its ECO (r23; 11,869 in r17), about 185,000 in all with taps
+60%, r08), and 12,310 cells of the top's own after routing and its ECO (r24; 11,869 in r17), about 185,000 in all with taps
 instead of 233,000 (runs r01 to r17).
 Nothing was padded or cut.
 
@@ -89,6 +89,7 @@ make signoff             # both levels from the sources, sign-off of both, and e
 make handoff             # GDS, LEF, Liberty, netlists, SPEF, chain order and IR maps in build/handoff
 make check-flat-timing   # both netlists and parasitics, every mode and corner
 make check-flat-clock-spread
+make check-trunk-estimate  # the tree stage's trunk figures against the routed trunks
 make scan-sim            # shift and capture through every chain of both levels
 make ir-maps             # IR maps of the functional and shift peaks
 make ci                  # the checks of every landing
@@ -117,37 +118,52 @@ review finding or a failing test.
 ## Status
 
 Closed: RTL of every unit at full size (bench 13 of 13 items, coverage 100% of lines and branches, mutants 28 of
-30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17, r19, r21, r22, r23); both levels
+30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17, r19, r21, r22, r23, r24); both levels
 routed to GDS; the top's timing in every mode and corner by sign-off and, flat across both levels, by `make
-check-flat-timing` (r23); flat clock spread within 100 ps for every clock (r23, at most 80.8 ps); the IR drop
-of both peaks (r23); the tile's utilization near 60%
+check-flat-timing` (r24); flat clock spread within 100 ps for every clock (r24, at most 66.4 ps); the IR drop
+of both peaks (r24); the tree stage's trunk figures within 5 ps of the routed trunks (r24, `make
+check-trunk-estimate`); the tile's utilization near 60%
 placed and routed (r16); shift and capture simulation of all 32 chains on the routed netlists.
 
 Open (the first item is the row in `signoff/pending`):
 
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
-  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21, r22 and r23, unchanged (744
+  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21, r22, r23 and r24, unchanged (744
   n-wells).
-* weakness, from r23: flat timing reads the functional hold at FF at +0.5 ps (r22: +6.1), on `pair_window`
-  into `lane_port[0].port.head_old`, a path of the top alone that sign-off reads at +10.2 ps. Flat timing
-  counts the pair ports' budgets from the mean clock arrival over every register, the tiles' among them
-  (`constraints/dwe_top.sdc`), and sign-off, timing the top alone, over the top's own. Read from r23's two
-  hold reports of the path (flat timing's and sign-off's at func FF), the data path and the capture clock
-  agree (capture at 317.5 ps), and the reference registers differ: flat timing counts the input from
-  `return_path.res_data[106]`, clocked at 260.8 ps, and sign-off from `lane_port[3].port.slot_fields[89]`,
-  clocked at 270.6 ps, 9.8 ps later. A read-only probe of r23's flat timing, not part of the flow, found 137
-  hold endpoints behind the pair and scan inputs under 15 ps at func FF, 6 at TT and none at SS
-  (runs/r23_tile_latency_trunk_spacing.rst).
-* weakness, from r23: the tree stage's estimate prices every clock wire at M5's resistance and capacitance,
-  and with the trunks at double spacing it reads the long trunks slower than they route: tiles 0 and 7, at
-  the trunks' far ends, are now the earliest and tiles 3 and 4 the latest, and the tiles' earliest registers
-  lie 23 ps apart at SS (r22: 25 ps, tiles 6 and 7 the latest). Nothing in the flow measures the routed
-  arrivals against the estimate's (runs/r23_tile_latency_trunk_spacing.rst).
+* weakness, from r23: flat timing reads the functional hold at FF below sign-off: +5.3 ps in r24, on
+  `pair_data[325]` into `lane_port[6].port.slot_request[0]`, a path of the top alone that sign-off reads at
+  +11.4 ps (r23: +0.5 and +10.2 ps on `pair_window` into `lane_port[0].port.head_old`). Flat timing counts
+  the pair ports' budgets from the mean clock arrival over every register, the tiles' among them
+  (`constraints/dwe_top.sdc`), and sign-off, timing the top alone, over the top's own. In the two hold
+  reports of the path (flat timing's and sign-off's at func FF) the data path and the capture clock agree,
+  and the reference registers differ: on r24 flat timing counts the input from a register of tile 7 clocked
+  at 268.7 ps and sign-off from `update.commits[1]` at 274.8 ps, 6.1 ps later (r23: 260.8 against 270.6 ps,
+  9.8 ps). A read-only probe of r23's flat timing, not part of the flow, found 137 hold endpoints behind the
+  pair and scan inputs under 15 ps at func FF, 6 at TT and none at SS; it was not run on r24
+  (runs/r23_tile_latency_trunk_spacing.rst, runs/r24_trunk_estimate.rst).
+* weakness, from r24: the tree stage's fine trim left the `clk` branch centres 8.3 ps apart, beyond its 5 ps
+  tolerance, since it swaps delay cells one at a time, and tile 6 routed 4.2 ps later than the stage's
+  figures (the trunk check's worst, against its 5 ps). Tile 6 is the latest tile at SS and FF, and the flat
+  spread of `clk` at FF rose from 40.9 to 48.2 ps, the stage balancing at SS alone (runs/r24_trunk_estimate.rst).
 * weakness: the top's content stamps (`flow/dwe_top/top.mk`) hash the tile views' paths as they stand, where
   the stage commands are hashed with the checkout's path taken out, so a checkout at another path rebuilds the
   top from its synthesis although no input changed. Seen once, when a second checkout beside this one started
   the top's synthesis again; the run was stopped. Left as it is, since a change to the hashed text rebuilds the
   top from its synthesis here too.
+
+Closed in r24: the tree stage's reading of the clock trunks. Since r23 every net from a clock's source to a
+clock mux input routes at the tree root's double spacing, while the stage priced every clock wire at M5's
+figures (19.3 ohm/um, 0.172 fF/um), those of a wire at the least spacing: in r23's flat timing tiles 0 and 7,
+at the trunks' far ends, were the earliest and tiles 3 and 4 the latest, the tiles' earliest registers 23 ps
+apart at SS. The flow's extraction of r23 gave the clock nets at that rule 21.8 ohm/um and 0.107 fF/um, and
+with those figures the mux outputs on r23's tree came within 2.5 ps of the routed ones at SS. The stage now
+balances the mux inputs with the trunks at those figures and measures the latency below each mux at M5's,
+as before (`flow/dwe_top/cts.tcl`, TRUNK WIRES). In r24 the tiles' earliest registers lie 16.0 ps apart at
+SS, the flat spread of `clk` at SS is 66.4 ps (r23: 72.6) and the worst of every clock and corner is that one
+(r23: `clk_shift0` at SS, 80.8 ps). `make check-trunk-estimate` (`scripts/check_trunk_estimate.tcl`) now
+measures the routed trunks against the stage's figures at the mux outputs, at SS and FF, and fails a branch
+more than the balance's 5 ps tolerance off: r24 passes with 4.2 ps at most, and the check's bad input, the
+trunks at M5's figures again, fails with 22.0 ps (runs/r24_trunk_estimate.rst).
 
 Closed in r23: the flat clock spread's margin. In r22 the spread of `clk` at SS was 94.4 ps of the 100 ps
 allowed, where the tree stage's estimate read 70.8 ps. The tiles' Liberty views give their latency with no
@@ -190,7 +206,7 @@ extraction so no longer leaves the ECO. The check fails, as it must, on long net
 r20's layout the earlier version, which weakened one driver before the extraction, passed, because the weaker
 cell's pin lay off the routed wire and the extraction dropped the net; the present one failed there with 22
 pins over 288 ps, worst 462.8 ps, on r21's layout with 7 pins over, worst 538.4 ps, on r22's with 5,
-worst 492.8 ps, and on r23's with 5, worst 531.2 ps. On r19's layout the
+worst 492.8 ps, on r23's with 5, worst 531.2 ps, and on r24's with 5, worst 470.7 ps. On r19's layout the
 earlier version failed at 701.9 ps; the present one has not been run on r19's layout. The passes only size
 drivers, so a slew set by the wire itself stops the stage instead of being repaired.
 
@@ -226,7 +242,12 @@ at its pin's transition and routed the clock trunks at double spacing: the tile'
 views and LEF unchanged) and the top's tree stage ran first on their own, then `make signoff` with the top
 rebuilt from its routing: 22 steps passed and one was open; the top's
 sign-off read SIGNOFF OPEN with 29 checks passing, record among them against r22's figures, and `signoff run
---record` then wrote r23's figures, which one more run compared.
+--record` then wrote r23's figures, which one more run compared. r24 balanced the clock mux inputs with the
+trunks at their routed figures: `make signoff` with the tile and the top's placement current and the top
+rebuilt from its tree stage: 22 steps passed and one was open, the top's sign-off, SIGNOFF OPEN with 29
+checks passing, record among them against r23's figures; `signoff run --record` then wrote r24's figures,
+which one more run compared. The trunk estimate step was added after that run and ran by hand on r24's
+databases.
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
