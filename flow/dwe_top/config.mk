@@ -34,6 +34,10 @@ export ASAP7_USE_VT = RVT LVT
 # 16-bit commit counter missed the core clock by 150 ps at placement with it.
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
+# The canonical RTLIL that the synthesis stamp hashes keeps no source paths, as the tile's does: with them, the
+# RTLIL named each source by its path from the work folder, and a checkout at another path rebuilt the top
+# from its synthesis although no input had changed.
+export SYNTH_REPEATABLE_BUILD = 1
 
 # FLOORPLAN
 export TILE_CHANNEL = 4.05

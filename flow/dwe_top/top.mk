@@ -78,12 +78,14 @@ TOP_CLEAN_eco :=
 # removed first, ORFS is called for that only where a stage has outputs to remove, since ORFS without a
 # target runs the whole flow, and ORFS is then called through its do- targets, which ignore file dates.
 # The stage's command, with the checkout's path taken out, is hashed too: r21's change to the placement's
-# command alone left the stamp as it was, and the top's placement was not redone.
+# command alone left the stamp as it was, and the top's placement was not redone. The tile views' paths are
+# hashed with the checkout's path taken out as well: hashed as they stood, a checkout at another path rebuilt
+# the top from its synthesis although no input had changed.
 # $(1) stage, $(2) previous stage, $(3) input files, $(4) command
 top_recipe = $(subst ','\'',$(subst $(CURDIR)/,,$(1)))
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
-	@hash=$$(cat $(if $(2),$(TOP_STAMPS)/$(2)) $(3) | cat - <(echo '$(TOP_DONT_USE) $(TOP_TILE_VIEWS)'; echo '$(call top_recipe,$(4))') | sha256sum | cut -d' ' -f1); \
+	@hash=$$(cat $(if $(2),$(TOP_STAMPS)/$(2)) $(3) | cat - <(echo '$(TOP_DONT_USE) $(subst $(CURDIR)/,,$(TOP_TILE_VIEWS))'; echo '$(call top_recipe,$(4))') | sha256sum | cut -d' ' -f1); \
 	if [ "$$hash" = "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "dwe_top $(1) is current"; \
 	else \
