@@ -1,5 +1,5 @@
 r24: the clock trunks balanced at their own wire figures
-=======================================================
+========================================================
 
 Cause. r23 routed every net from a clock's source to a clock mux input at the tree root's non-default rule
 (the kit's widths at twice its spacing), while the tree stage still priced every clock wire at M5's figures

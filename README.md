@@ -18,12 +18,17 @@ The routed top after its ECO (146.9 x 493.0 um, run r24), tiles 0 to 7 from nort
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
 **The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (sized at
-56%: r17, r18, r19, r21, r22, r23 and r24 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml`
+56%: r17, r18, r19, r21, r22, r23, r24 and r25 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml`
 on r24 passes 29 checks; slack, electrical (which reads the tile's input pins since r21), clocks, drc, ir and
 record all pass, and lvs stays open on its wells item, a tool fault listed in `signoff/pending` (`make
 check-wells` stands in), so the verdict is SIGNOFF OPEN. r24's figures passed `record` against r23's and were
 then written as the record with `signoff run --record` and compared by one more run
-(runs/r24_trunk_estimate.rst).
+(runs/r24_trunk_estimate.rst). r25 rebuilt the top from its synthesis on 62477cc, whose stamps no longer hash
+the checkout's path: every database of the top (`.odb`), the final one among them, came out byte for byte
+r24's (its GDS and SPEF carry their date of writing and were not compared byte for byte), and
+the top's sign-off (SIGNOFF OPEN, 29 checks passing, record among them against r24's figures), flat timing and
+flat clock spread read the same figures (runs/r25_stamp_paths.rst). The figures below are r24's, which r25
+repeated.
 
 ## Targets and measured results
 
@@ -122,13 +127,13 @@ Closed: RTL of every unit at full size (bench 13 of 13 items, coverage 100% of l
 routed to GDS; the top's timing in every mode and corner by sign-off and, flat across both levels, by `make
 check-flat-timing` (r24); flat clock spread within 100 ps for every clock (r24, at most 66.4 ps); the IR drop
 of both peaks (r24); the tree stage's trunk figures within 5 ps of the routed trunks (r24, `make
-check-trunk-estimate`); the tile's utilization near 60%
+check-trunk-estimate`); the top's stamps independent of the checkout's path (r25); the tile's utilization near 60%
 placed and routed (r16); shift and capture simulation of all 32 chains on the routed netlists.
 
 Open (the first item is the row in `signoff/pending`):
 
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
-  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21, r22, r23 and r24, unchanged (744
+  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21, r22, r23, r24 and r25, unchanged (744
   n-wells).
 * weakness, from r23: flat timing reads the functional hold at FF below sign-off: +5.3 ps in r24, on
   `pair_data[325]` into `lane_port[6].port.slot_request[0]`, a path of the top alone that sign-off reads at
@@ -138,18 +143,30 @@ Open (the first item is the row in `signoff/pending`):
   reports of the path (flat timing's and sign-off's at func FF) the data path and the capture clock agree,
   and the reference registers differ: on r24 flat timing counts the input from a register of tile 7 clocked
   at 268.7 ps and sign-off from `update.commits[1]` at 274.8 ps, 6.1 ps later (r23: 260.8 against 270.6 ps,
-  9.8 ps). A read-only probe of r23's flat timing, not part of the flow, found 137 hold endpoints behind the
-  pair and scan inputs under 15 ps at func FF, 6 at TT and none at SS; it was not run on r24
-  (runs/r23_tile_latency_trunk_spacing.rst, runs/r24_trunk_estimate.rst).
+  9.8 ps). A read-only probe of flat timing, not part of the flow, found hold endpoints behind the pair and
+  scan inputs under 15 ps at func FF: 137 on r23, 56 on r25 (r24's layout), the least 5.3 ps; at TT 6 on r23
+  and none on r25, at SS none on either (runs/r23_tile_latency_trunk_spacing.rst, runs/r25_stamp_paths.rst).
 * weakness, from r24: the tree stage's fine trim left the `clk` branch centres 8.3 ps apart, beyond its 5 ps
   tolerance, since it swaps delay cells one at a time, and tile 6 routed 4.2 ps later than the stage's
   figures (the trunk check's worst, against its 5 ps). Tile 6 is the latest tile at SS and FF, and the flat
   spread of `clk` at FF rose from 40.9 to 48.2 ps, the stage balancing at SS alone (runs/r24_trunk_estimate.rst).
-* weakness: the top's content stamps (`flow/dwe_top/top.mk`) hash the tile views' paths as they stand, where
-  the stage commands are hashed with the checkout's path taken out, so a checkout at another path rebuilds the
-  top from its synthesis although no input changed. Seen once, when a second checkout beside this one started
-  the top's synthesis again; the run was stopped. Left as it is, since a change to the hashed text rebuilds the
-  top from its synthesis here too.
+  The stage run again on r24's placement with its branch centres printed, not part of the flow, showed the
+  cause: after the balance rounds every `clk` branch lay 0 to 10.6 ps late of the target, and the swap to low
+  Vt moved the one-cell chains of tiles 0 and 7 by about 14 ps, from 8.1 and 8.4 ps late to 5.7 and 5.6 ps
+  early. Two read-only trials of the stage on that placement tried twelve buffer masters (BUFx2 to BUFx6f,
+  RVT and LVT) for each delay cell of a branch off its target: chosen by the slow corner, they left the `clk`
+  branch centres 3.3 ps apart and the stage's estimate of `clk` at 53.6 ps at SS (r24: 58.6) and 46.3 ps at
+  FF (r24: 43.3); chosen by the worse of both corners, 8.2 ps apart at SS, `clk` at 58.5 and 40.9 ps and
+  `clk_shift0` at SS at 60.3 ps (r24: 51.0). Neither was routed, and the flow is unchanged
+  (runs/r25_stamp_paths.rst).
+
+Closed in r25: the top's stamps hashed the checkout's path. They hashed the tile views' paths as they stood,
+and the top's canonical RTLIL, which the synthesis stamp hashes, named each source by its path from the work
+folder, so that a checkout at another path rebuilt the top from its synthesis although no input had changed.
+The views' paths are now hashed with the checkout's path taken out, and the top's synthesis drops the source
+paths (`SYNTH_REPEATABLE_BUILD`, as the tile's does). Two clones at different paths, the second given the
+first's top results and stamps, read the top's synthesis current, where before the change the second rebuilt
+it (runs/r25_stamp_paths.rst).
 
 Closed in r24: the tree stage's reading of the clock trunks. Since r23 every net from a clock's source to a
 clock mux input routes at the tree root's double spacing, while the stage priced every clock wire at M5's
@@ -247,7 +264,9 @@ trunks at their routed figures: `make signoff` with the tile and the top's place
 rebuilt from its tree stage: 22 steps passed and one was open, the top's sign-off, SIGNOFF OPEN with 29
 checks passing, record among them against r23's figures; `signoff run --record` then wrote r24's figures,
 which one more run compared. The trunk estimate step was added after that run and ran by hand on r24's
-databases.
+databases. r25 changed only the top's stamps: `make signoff` with the tile current and the top rebuilt from
+synthesis ran every step, the trunk estimate among them, and the top's `.odb` databases came out byte for
+byte r24's; the top's sign-off passed `record` against r24's figures, which were kept.
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
