@@ -363,9 +363,11 @@ proc balance {label branches} {
 
 # FINE TRIM
 # The rounds leave a branch up to one delay cell (about 23 ps) early of the target, or a little late of it.
-# Every branch still more than the tolerance early takes one more delay cell, and every branch late of the
-# target then swaps its delay cells to their low-Vt twins, about 5 ps faster at the slow corner on the same
-# footprint, one at a time while that brings it nearer the target.
+# Every branch still more than the tolerance early takes one more delay cell. Then, while a branch is more
+# than half the tolerance off the target either way, each of its delay cells in turn is tried as every
+# master of the trim set (six buffer sizes, regular and low Vt), legalized and timed at the slow corner, and
+# keeps the master that brings the branch nearest the target. A low-Vt twin alone moves a cell by about
+# 14 ps at the slow corner, more than the tolerance; the sizes between give steps of 1 to 6 ps.
 proc branch_centre {branch} {
   lassign $branch mux input low high
   return [expr {[arrival [pin_of $mux Y]] + ($low + $high) / 2.0}]
@@ -393,26 +395,43 @@ proc fine_trim {label branches target tolerance} {
   }
   centres $branches
   set swapped 0
+  set trim_set {}
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx4f BUFx6f} {
+    foreach vt {R L} {
+      lappend trim_set ${size}_ASAP7_75t_$vt
+    }
+  }
   foreach branch $branches {
     lassign $branch mux input
     foreach cell [delay_chain $mux $input] {
-      set late [expr {[branch_centre $branch] - $target}]
-      set master [[$cell getMaster] getName]
-      if {$late <= $tolerance / 2.0 || ![string match *_R $master]} {
-        continue
-      }
-      $cell swapMaster [[ord::get_db] findMaster [regsub {_R$} $master _L]]
-      measure_in_place
-      if {abs([branch_centre $branch] - $target) >= abs($late)} {
-        $cell swapMaster [[ord::get_db] findMaster $master]
-        measure_in_place
+      set off [expr {[branch_centre $branch] - $target}]
+      if {abs($off) <= $tolerance / 2.0} {
         break
       }
-      incr swapped
+      set original [[$cell getMaster] getName]
+      set best $original
+      set best_off $off
+      foreach master $trim_set {
+        if {$master eq $original} {
+          continue
+        }
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        measure_again
+        set now_off [expr {[branch_centre $branch] - $target}]
+        if {abs($now_off) < abs($best_off)} {
+          set best $master
+          set best_off $now_off
+        }
+      }
+      $cell swapMaster [[ord::get_db] findMaster $best]
+      measure_again
+      if {$best ne $original} {
+        incr swapped
+      }
     }
   }
   set now [centres $branches]
-  utl::info FLW 849 [format "%s fine trim, %d cells to low Vt: branch centres within %.1f ps, %d delay cells in all" \
+  utl::info FLW 849 [format "%s fine trim, %d delay cells given another master: branch centres within %.1f ps, %d delay cells in all" \
     $label $swapped [expr {[tcl::mathfunc::max {*}$now] - [tcl::mathfunc::min {*}$now]}] $::delay_cells]
 }
 
