@@ -33,6 +33,7 @@ r22    both      core mux buffer        +45.2      0         +6.4      0        
 r23    both      tile latency, trunks   +49.0      0         +5.5      0         0      1,932 + 8     r23
 r24    both      trunk estimate         +42.4      0         +5.7      0         0      1,934 + 8     r24
 r25    both      stamps, top synth      +42.4      0         +5.7      0         0      1,934 + 8     r25
+r26    both      fine trim, 12 masters  +51.7      0         +7.3      0         0      1,933 + 8     r26
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -67,3 +68,6 @@ then recorded with ``signoff run --record``.
 r25 hashes the top's stamps without the checkout's path, with the top rebuilt from its synthesis; every database
 of the top came out byte for byte r24's, and its sign-off passed ``record`` against r24's figures, which were
 kept.
+r26 trims the clock branches over twelve buffer masters, with the top rebuilt from its tree stage; its slack and
+hold are the top's sign-off figures, which passed ``record`` against r24's and were then recorded with
+``signoff run --record``.

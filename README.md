@@ -14,21 +14,17 @@ from the tile's GDS.
 
 <img src="doc/images/dwe_top.png" alt="dwe_top, routed" height="400">
 
-The routed top after its ECO (146.9 x 493.0 um, run r24), tiles 0 to 7 from north to south between the west and east spines,
+The routed top after its ECO (146.9 x 493.0 um, run r26), tiles 0 to 7 from north to south between the west and east spines,
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
 **The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (sized at
-56%: r17, r18, r19, r21, r22, r23, r24 and r25 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml`
-on r24 passes 29 checks; slack, electrical (which reads the tile's input pins since r21), clocks, drc, ir and
+56%: r17, r18, r19, r21, r22, r23, r24, r25 and r26 with 27 checks; sized at 60%: r08, r11, r13, r15). `signoff run signoff/dwe_top.toml`
+on r26 passes 29 checks; slack, electrical (which reads the tile's input pins since r21), clocks, drc, ir and
 record all pass, and lvs stays open on its wells item, a tool fault listed in `signoff/pending` (`make
-check-wells` stands in), so the verdict is SIGNOFF OPEN. r24's figures passed `record` against r23's and were
+check-wells` stands in), so the verdict is SIGNOFF OPEN. r26 trimmed the clock branches over twelve buffer
+masters (ca99680), with the top rebuilt from its tree stage; its figures passed `record` against r24's and were
 then written as the record with `signoff run --record` and compared by one more run
-(runs/r24_trunk_estimate.rst). r25 rebuilt the top from its synthesis on 62477cc, whose stamps no longer hash
-the checkout's path: every database of the top (`.odb`), the final one among them, came out byte for byte
-r24's (its GDS and SPEF carry their date of writing and were not compared byte for byte), and
-the top's sign-off (SIGNOFF OPEN, 29 checks passing, record among them against r24's figures), flat timing and
-flat clock spread read the same figures (runs/r25_stamp_paths.rst). The figures below are r24's, which r25
-repeated.
+(runs/r26_fine_trim.rst). The figures below are r26's.
 
 ## Targets and measured results
 
@@ -36,24 +32,24 @@ repeated.
 |---|---|---|---|
 | throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r17 sign-off |
 | pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r17 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c), r21 (abc6263), r22 (ff4c5bf), r23 (987de64), r24 (b3019b8) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c), r21 (abc6263), r22 (ff4c5bf), r23 (987de64), r24 (b3019b8), r25 (62477cc), r26 (ca99680) |
 | tile setup at SS and hold at FF, routed | 0 | setup met (sign-off slack); hold +4.4 ps | r16, r17 (bbf5072) |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +42.4 ps in func, hold +5.7 ps at FF in shift and capture, +11.4 ps in func (r23: +49.0, +5.5 and +10.2) | r24 (b3019b8) |
-| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +51.2 ps, func FF hold +5.3 ps (r23: +57.5 and +0.5; r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r24 (b3019b8), `make check-flat-timing` |
-| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 66.4 ps, clk_shift0 55.8, clk_shift1 60.5, clk_shift2 54.1, clk_shift3 54.1; FF: clk 48.2 ps (r23: clk 72.6 and 40.9, clk_shift0 80.8, clk_shift1 59.2, clk_shift2 53.7, clk_shift3 58.3; r22: clk 94.4) | r24, `make check-flat-clock-spread` |
-| data slew at the top | 0.32 ns, and 305 ps at SS at the tile's input pins | met on every pin, the tile's input pins among them since r21 (electrical, 19 of 19 items): the worst at SS is tile 6's `in_pair[11]`, 260.6 ps against its 305 ps; at TT and FF the worst is `_12342_/B1`, 237.3 and 236.3 ps against 320 ps. The ECO's own slew check, which reads the tile's pins too, found no limited pin over 275.5 ps in its first pass, at `test_clocks.tile_clock[0].mux.select_gate/A1` (r23: 277.1 ps at sign-off on that pin; r19, with no limit at the tile's pins: 125 of 640 over 320 ps, worst 573.3 ps) | r24 (b3019b8) |
-| clock slew at the top, TT | 60 ps | met, every clock pin (53.9 ps worst, at `scan_tile_entry_31/CLK`; r23: 48.8 ps on the same pin) | r24 |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +51.7 ps in func, hold +7.3 ps at FF in shift and capture, +8.8 ps in func (r24: +42.4, +5.7 and +11.4) | r26 (ca99680) |
+| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +56.6 ps, func FF hold +1.3 ps (r24: +51.2 and +5.3; r23: +57.5 and +0.5; r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r26 (ca99680), `make check-flat-timing` |
+| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 57.4 ps, clk_shift0 56.2, clk_shift1 59.1, clk_shift2 53.2, clk_shift3 52.8; FF: clk 43.8 ps (r24: clk 66.4 and 48.2, clk_shift0 55.8, clk_shift1 60.5, clk_shift2 54.1, clk_shift3 54.1) | r26, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns, and 305 ps at SS at the tile's input pins | met on every pin, the tile's input pins among them since r21 (electrical, 19 of 19 items): the worst at SS by slack is `test_clocks.tile_clock[0].mux.select_gate/A1`, 274.6 ps against 320 ps, so every tile input pin lies at least 45.4 ps under its 305 ps (r24: tile 6's `in_pair[11]`, 260.6 ps); at TT and FF the worst is `_12624_/A2`, 234.1 and 236.1 ps against 320 ps. The ECO's own slew check, which reads the tile's pins too, found no limited pin over 274.6 ps in its first pass, on the same mux pin (r24: 275.5 ps; r19, with no limit at the tile's pins: 125 of 640 over 320 ps, worst 573.3 ps) | r26 (ca99680) |
+| clock slew at the top, TT | 60 ps | met, every clock pin (43.0 ps worst, at `lane_port[1].port.slot_fields[49]$_DFF_P_/CLK`; r24: 53.9 ps at `scan_tile_entry_31/CLK`) | r26 |
 | tile outline and utilization | 2:1 at 60% | 104.76 x 52.38 um; 55.7% placed, 64.6% routed (sized at 60% in r08 to r15: 59.9% placed, 69.3% routed, which the target check failed) | r16, r17, `scripts/check_targets.tcl` (15 of 15) |
-| channels between tiles | at most 12 um | 8.10 um | r24, `scripts/check_targets.tcl` |
-| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r24, `make scan-sim` |
-| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r24, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.11%, top 7.01% (r23: 6.95%) | r24, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.43 mW at SS): VDD 2.09%, VSS 2.12% (tile 2.98 and 2.82 mV plus top 10.18 and 10.50 mV); shift peak (35.65 mW): VDD 1.00%, VSS 0.98% (r23: 2.09%, 2.11%, 1.00%, 0.98%); sign-off's ir check passes (0.73% and 0.91% against its 1.6%) | r24, `make ir-maps`; sign-off r24 |
-| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.29%, VSS 1.33% (8.14 and 8.40 mV, the 1.25x map's top drop divided by 1.25; r23: 1.29% and 1.33%; r13, before the denser upper grid: 1.65% and 1.70%) | r24, `make ir-maps` |
-| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r24 (both levels' sign-off) |
-| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r24 (signoff 1.6d) |
+| channels between tiles | at most 12 um | 8.10 um | r26, `scripts/check_targets.tcl` |
+| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r26, `make scan-sim` |
+| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r26, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.11%, top 6.95% (r24: 7.01%) | r26, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.42 mW at SS): VDD 2.09%, VSS 2.11% (tile 2.98 and 2.82 mV plus top 10.19 and 10.49 mV); shift peak (35.65 mW): VDD 1.00%, VSS 0.97% (r24: 2.09%, 2.12%, 1.00%, 0.98%); sign-off's ir check passes (0.73% and 0.91% against its 1.6%) | r26, `make ir-maps`; sign-off r26 |
+| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.29%, VSS 1.33% (8.15 and 8.39 mV, the 1.25x map's top drop divided by 1.25; r24: 1.29% and 1.33%; r13, before the denser upper grid: 1.65% and 1.70%) | r26, `make ir-maps` |
+| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r26 (both levels' sign-off) |
+| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r26 (signoff 1.6d) |
 
-The map of the functional peak's VDD drop on r24, made by `scripts/ir_maps.py`, is
+The map of the functional peak's VDD drop on r26, made by `scripts/ir_maps.py`, is
 `doc/images/ir_functional_vdd.png`.
 
 ## Size
@@ -61,7 +57,7 @@ The map of the functional peak's VDD drop on r24, made by `scripts/ir_maps.py`, 
 The first synthesis at DEPTH 32 gave about 10,200 cells per tile against a planned 27,000, and no DEPTH in the
 allowed range of 24 to 40 comes within 10%. DEPTH is therefore 40, the nearest, and the corrected planned size
 is the measured one: 21,659 placed instances per tile after routing and its ECO (r16; 21,891 when sized at
-60%, r08), and 12,310 cells of the top's own after routing and its ECO (r24; 11,869 in r17), about 185,000 in all with taps
+60%, r08), and 12,296 cells of the top's own after routing and its ECO (r26; 11,869 in r17), about 185,000 in all with taps
 instead of 233,000 (runs r01 to r17).
 Nothing was padded or cut.
 
@@ -123,42 +119,43 @@ review finding or a failing test.
 ## Status
 
 Closed: RTL of every unit at full size (bench 13 of 13 items, coverage 100% of lines and branches, mutants 28 of
-30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17, r19, r21, r22, r23, r24); both levels
+30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the tile); the tile signed off (r16, r17, r19, r21, r22, r23, r24, r25, r26); both levels
 routed to GDS; the top's timing in every mode and corner by sign-off and, flat across both levels, by `make
-check-flat-timing` (r24); flat clock spread within 100 ps for every clock (r24, at most 66.4 ps); the IR drop
-of both peaks (r24); the tree stage's trunk figures within 5 ps of the routed trunks (r24, `make
-check-trunk-estimate`); the top's stamps independent of the checkout's path (r25); the tile's utilization near 60%
+check-flat-timing` (r26); flat clock spread within 100 ps for every clock (r26, at most 59.1 ps); the IR drop
+of both peaks (r26); the tree stage's trunk figures within 5 ps of the routed trunks (r26, `make
+check-trunk-estimate`); the top's stamps independent of the checkout's path (r25); the tree stage's clock
+branches within its 5 ps tolerance (r26); the tile's utilization near 60%
 placed and routed (r16); shift and capture simulation of all 32 chains on the routed netlists.
 
 Open (the first item is the row in `signoff/pending`):
 
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
-  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21, r22, r23, r24 and r25, unchanged (744
+  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21, r22, r23, r24, r25 and r26, unchanged (744
   n-wells).
-* weakness, from r23: flat timing reads the functional hold at FF below sign-off: +5.3 ps in r24, on
-  `pair_data[325]` into `lane_port[6].port.slot_request[0]`, a path of the top alone that sign-off reads at
-  +11.4 ps (r23: +0.5 and +10.2 ps on `pair_window` into `lane_port[0].port.head_old`). Flat timing counts
-  the pair ports' budgets from the mean clock arrival over every register, the tiles' among them
-  (`constraints/dwe_top.sdc`), and sign-off, timing the top alone, over the top's own. In the two hold
-  reports of the path (flat timing's and sign-off's at func FF) the data path and the capture clock agree,
-  and the reference registers differ: on r24 flat timing counts the input from a register of tile 7 clocked
-  at 268.7 ps and sign-off from `update.commits[1]` at 274.8 ps, 6.1 ps later (r23: 260.8 against 270.6 ps,
-  9.8 ps). A read-only probe of flat timing, not part of the flow, found hold endpoints behind the pair and
-  scan inputs under 15 ps at func FF: 137 on r23, 56 on r25 (r24's layout), the least 5.3 ps; at TT 6 on r23
-  and none on r25, at SS none on either (runs/r23_tile_latency_trunk_spacing.rst, runs/r25_stamp_paths.rst).
-* weakness, from r24: the tree stage's fine trim left the `clk` branch centres 8.3 ps apart, beyond its 5 ps
-  tolerance, since it swaps delay cells one at a time, and tile 6 routed 4.2 ps later than the stage's
-  figures (the trunk check's worst, against its 5 ps). Tile 6 is the latest tile at SS and FF, and the flat
-  spread of `clk` at FF rose from 40.9 to 48.2 ps, the stage balancing at SS alone (runs/r24_trunk_estimate.rst).
-  The stage run again on r24's placement with its branch centres printed, not part of the flow, showed the
-  cause: after the balance rounds every `clk` branch lay 0 to 10.6 ps late of the target, and the swap to low
-  Vt moved the one-cell chains of tiles 0 and 7 by about 14 ps, from 8.1 and 8.4 ps late to 5.7 and 5.6 ps
-  early. Two read-only trials of the stage on that placement tried twelve buffer masters (BUFx2 to BUFx6f,
-  RVT and LVT) for each delay cell of a branch off its target: chosen by the slow corner, they left the `clk`
-  branch centres 3.3 ps apart and the stage's estimate of `clk` at 53.6 ps at SS (r24: 58.6) and 46.3 ps at
-  FF (r24: 43.3); chosen by the worse of both corners, 8.2 ps apart at SS, `clk` at 58.5 and 40.9 ps and
-  `clk_shift0` at SS at 60.3 ps (r24: 51.0). Neither was routed, and the flow is unchanged
-  (runs/r25_stamp_paths.rst).
+* weakness, from r23: flat timing reads the functional hold at FF below sign-off: +1.3 ps in r26, on
+  `pair_window` into `lane_port[0].port.head_old`, a path of the top alone that sign-off reads at +8.8 ps
+  (r24: +5.3 and +11.4 ps on `pair_data[325]` into `lane_port[6].port.slot_request[0]`; r23: +0.5 and
+  +10.2 ps on r26's path). Flat timing counts the pair ports' budgets from the mean clock arrival over every
+  register, the tiles' among them (`constraints/dwe_top.sdc`), and sign-off, timing the top alone, over the
+  top's own. In the two hold reports of the path (flat timing's and sign-off's at func FF) the data path and
+  the capture clock agree, and the reference registers differ: on r26 flat timing counts the input from
+  `return_path.return_data[5]`, clocked at 265.4 ps, and sign-off from `lane_port[6].port.slot_fields[46]` at
+  272.9 ps, 7.5 ps later (r24: 6.1 ps; r23: 9.8 ps). r26's trim left the tiles' earliest registers at FF
+  earlier (249.8 to 259.6 ps, r24: 251.9 to 265.5) and the top's where they were (257.5 ps, r24: 258.0), which
+  moved the mean earlier against the top's capturing registers. A read-only probe of flat timing, not part of
+  the flow, found hold endpoints behind the pair and scan inputs under 15 ps at func FF: 137 on r23, 56 on r25
+  (r24's layout), 108 on r26, the least 1.3 ps; at TT 6 on r23 and none on r25 and r26, at SS none on any
+  (runs/r23_tile_latency_trunk_spacing.rst, runs/r25_stamp_paths.rst, runs/r26_fine_trim.rst).
+Closed in r26: the tree stage's fine trim. It swapped a branch's delay cells to their low-Vt twins, about 14 ps
+faster each at SS, and left the `clk` branch centres 8.3 ps apart in r24, beyond the stage's 5 ps tolerance:
+the one-cell chains of tiles 0 and 7 went from 8.1 and 8.4 ps late to 5.7 and 5.6 ps early. Each delay cell
+of a branch more than 2.5 ps off its target now tries the twelve masters of a trim set (BUFx2, BUFx3, BUFx4,
+BUFx5, BUFx4f and BUFx6f, RVT and LVT), legalized and timed at SS, and keeps the nearest
+(`flow/dwe_top/cts.tcl`, FINE TRIM). In r26 the `clk` branch centres end 3.3 ps apart; the flat spread of
+`clk` is 57.4 ps at SS (r24: 66.4) and 43.8 ps at FF (r24: 48.2), the tiles' earliest registers at SS lie
+6.6 ps apart (r24: 16.0), and the worst of every clock and corner is `clk_shift1` at SS, 59.1 ps. Sign-off's
+func SS setup rose from +42.4 to +51.7 ps and its worst hold from +5.7 to +7.3 ps; its func FF hold fell
+from +11.4 to +8.8 ps and flat timing's from +5.3 to +1.3 ps, listed above (runs/r26_fine_trim.rst).
 
 Closed in r25: the top's stamps hashed the checkout's path. They hashed the tile views' paths as they stood,
 and the top's canonical RTLIL, which the synthesis stamp hashes, named each source by its path from the work
@@ -223,7 +220,8 @@ extraction so no longer leaves the ECO. The check fails, as it must, on long net
 r20's layout the earlier version, which weakened one driver before the extraction, passed, because the weaker
 cell's pin lay off the routed wire and the extraction dropped the net; the present one failed there with 22
 pins over 288 ps, worst 462.8 ps, on r21's layout with 7 pins over, worst 538.4 ps, on r22's with 5,
-worst 492.8 ps, on r23's with 5, worst 531.2 ps, and on r24's with 5, worst 470.7 ps. On r19's layout the
+worst 492.8 ps, on r23's with 5, worst 531.2 ps, on r24's with 5, worst 470.7 ps, and on r26's with 5,
+worst 444.3 ps. On r19's layout the
 earlier version failed at 701.9 ps; the present one has not been run on r19's layout. The passes only size
 drivers, so a slew set by the wire itself stops the stage instead of being repaired.
 
@@ -267,6 +265,10 @@ which one more run compared. The trunk estimate step was added after that run an
 databases. r25 changed only the top's stamps: `make signoff` with the tile current and the top rebuilt from
 synthesis ran every step, the trunk estimate among them, and the top's `.odb` databases came out byte for
 byte r24's; the top's sign-off passed `record` against r24's figures, which were kept.
+r26 trimmed the clock branches over twelve buffer masters: `make signoff` with the tile and the top's placement
+current and the top rebuilt from its tree stage: 23 steps passed and one was open, the top's sign-off,
+SIGNOFF OPEN with 29 checks passing, record among them against r24's figures; `signoff run --record` then
+wrote r26's figures, which one more run compared.
 
 `signoff/dwe_top.power.toml` is generated by `make power-sources` (`scripts/bump_sources.tcl`) from the routed
 top's grid and committed, since the top's sign-off configuration includes it.
