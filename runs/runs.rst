@@ -34,6 +34,7 @@ r23    both      tile latency, trunks   +49.0      0         +5.5      0        
 r24    both      trunk estimate         +42.4      0         +5.7      0         0      1,934 + 8     r24
 r25    both      stamps, top synth      +42.4      0         +5.7      0         0      1,934 + 8     r25
 r26    both      fine trim, 12 masters  +51.7      0         +7.3      0         0      1,933 + 8     r26
+r27    dwe_top   pair budgets, trial    +20.5      0         +7.1      0         0      1,938 + 8     r27
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -71,3 +72,6 @@ kept.
 r26 trims the clock branches over twelve buffer masters, with the top rebuilt from its tree stage; its slack and
 hold are the top's sign-off figures, which passed ``record`` against r24's and were then recorded with
 ``signoff run --record``.
+r27 times the pair inputs from the measured references, with the top rebuilt from its synthesis on a branch that
+did not land: its slack and hold are the top's sign-off figures, which passed ``record`` against r26's, and its
+trunk estimate check fails, so the design and the record stay r26's.
