@@ -74,6 +74,16 @@ trunk estimate                 fails: ``clk`` at the mux of tile 0 7.8 ps off at
 IR maps                        not run to the end: the run was stopped during them
 =============================  ===========================================================================
 
+Trial after r27. The global route stage with a hook that also puts back, after every full route, the clock
+nets' guides of the stage's first route (``runs/r27_grt_clock_guides.tcl``, as it ran), was run on a copy of
+r27's tree-stage database, and detailed routing after it, both by hand at 6 threads outside ``make``: the
+stage passed with the same repairs as r27's (139 hold buffers, +10.0 ps) and the guides of 330 clock nets
+put back three times, and detailed routing ended with 0 violations. The trunk estimate check, given that
+routed database before any ECO and an extraction of it with the platform's extraction rules, read ``clk`` at most 5.4 ps off
+at SS and 4.5 ps at FF, both at the mux of tile 0 (r27: 7.8 and 6.5; r26's final database: 4.7 and 3.8), with
+tiles 6 and 7 at -0.6 and +0.0 ps of the mean at SS (r27: +3.5 and +3.4; r26: -4.5 and -3.2). The ECO, the
+flat checks and sign-off were not run on it.
+
 Decision. The change did what it was for: the pair inputs' hold at FF no longer sits near zero in flat
 timing, and sign-off's func FF hold rose to +15.0 ps. But the hook's full global routes route the clock
 trunks again after the repairs, beside the 139 new hold buffers, where the stage's incremental routes had

@@ -157,7 +157,8 @@ Open (the first item is the row in `signoff/pending`):
   under 15 ps at any corner, while func SS setup fell to +20.5 ps at sign-off and +26.4 ps flat; the full
   routes moved the `clk` trunks by up to 8 ps, so the trunk estimate check failed (7.8 ps at SS against 5)
   and the flat spread of `clk` at SS grew to 65.5 ps. The change waits on a global route stage that keeps
-  the clock nets' routes (runs/r27_pair_budgets.rst).
+  the clock nets' routes: a trial that put back the first route's clock guides after each full route brought
+  the routed trunks to 5.4 ps at SS before any ECO, still over the 5 ps (runs/r27_pair_budgets.rst).
 Closed in r26: the tree stage's fine trim. It swapped a branch's delay cells to their low-Vt twins, about 14 ps
 faster each at SS, and left the `clk` branch centres 8.3 ps apart in r24, beyond the stage's 5 ps tolerance:
 the one-cell chains of tiles 0 and 7 went from 8.1 and 8.4 ps late to 5.7 and 5.6 ps early. Each delay cell
