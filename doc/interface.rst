@@ -43,9 +43,10 @@ port               dir    width   clock         edge    use
 ``reg_rdata``      out    32      ``clk_reg``   west    read data
 =================  =====  ======  ============  ======  ===================================================
 
-Scan ports are timed against ``scan_clk`` at the pins. ``scan_in`` changes between 0.5 ns and 2.5 ns after a
-rising edge of ``scan_clk``. ``scan_out`` is valid from 2.5 ns after a rising edge of ``scan_clk`` until the
-next rising edge.
+In shift and capture every clocked port is timed against ``scan_clk`` at the pins, the pair and register ports
+as well as ``scan_in`` and ``scan_out``. An input changes between 0.5 ns and 2.5 ns after a rising edge of
+``scan_clk``. An output is valid from 2.5 ns after a rising edge of ``scan_clk`` until the next rising edge. The
+shift and capture constraints carry exactly these windows, and sign-off closes them at every corner.
 
 
 Field layouts
@@ -97,7 +98,9 @@ Pair lanes
 
 A pair is accepted at a rising edge of ``clk`` at which ``pair_valid`` and ``pair_ready`` of its lane are both
 high. ``pair_ready`` comes from a flop. It is high whenever the lane's two-entry skid buffer holds fewer than
-two pairs, and it is low while the core is in reset. A lane can present a new pair every cycle.
+two pairs, and it is low while the core is in reset. A lane can present a new pair every cycle. ``pair_valid``
+may fall and ``pair_data`` may change while ``pair_ready`` is low, and only the pair on the pins at an accepting
+edge is taken.
 
 The crossbar takes at most one pair from each lane per cycle, the oldest one. Each tile k has a round-robin
 arbiter over the lanes whose oldest pair asks for tile k and may be dispatched. It grants the first such lane at
@@ -138,10 +141,10 @@ exactly once.
 
 Registers of the register domain (``ID``, ``PARAMS``, ``SCRATCH`` and every unmapped address) acknowledge in
 the cycle after the first edge that samples the request. Core registers cross to ``clk`` with a four-phase
-handshake and are acknowledged a few ``clk_reg`` cycles later, within 10 ``clk_reg`` cycles of the edge that
-samples the request while the core is out of reset. The core performs each access exactly once on one ``clk``
-edge, and a read returns the state before that edge. The next core access starts only after the core's
-acknowledge of the last one has been seen low.
+handshake, and ``reg_ack`` rises within 10 ``clk_reg`` cycles of the edge that samples the request, or of the
+first ``clk_reg`` edge after ``rst_n`` rises when the access meets a core reset. The core performs each access
+exactly once on one ``clk`` edge, and a read returns the state before that edge. The next core access starts
+only after the core's acknowledge of the last one has been seen low.
 
 Register map
 ------------
@@ -161,6 +164,7 @@ address     name           access        domain  reset           contents
 0x0012      ``STATUS``     read, W1C     core    0               fields below
 0x0013      ``LOAD``       read          core    0               fields below
 0x0014      ``COMMITS``    read          core    0               [15:0] copies made since core reset,
+                                                                 each counted at the edge that makes it,
                                                                  wrapping
 ==========  =============  ============  ======  ==============  ==========================================
 
@@ -189,7 +193,8 @@ software should write the tile field as 0 when all tiles is set.
 field      bits      meaning
 =========  ========  =================================================
 armed      [0]       a commit is armed and not yet taken
-drain      [1]       a commit was taken and its copy is not yet made
+drain      [1]       a drain is open, from the edge that takes a
+                     commit to the edge that sets the commit pulse
 ORDER      [2]       sticky, a table write was dropped by the load rules,
                      cleared by writing 1
 REFUSED    [3]       sticky, a table write was refused during a commit,
@@ -212,6 +217,8 @@ open            [12]      a sequence is open
 running sum     [29:16]   prefix sum of the last accepted write
 ==============  ========  ============================================
 
+When arming a commit closes the sequence, open reads 0 and the other fields keep their values.
+
 Table writes
 ------------
 
@@ -221,7 +228,8 @@ A ``TBL_WRITE`` is handled in this order.
    It sets ``REFUSED`` and changes nothing else.
 2. A write with index 0 is accepted and starts a new sequence with its selection. Entry 0 gets its weight.
 3. A write whose selection equals the open sequence's and whose index is the expected one, below ``DEPTH``, is
-   accepted. Its entry gets the running sum plus its weight.
+   accepted. Its entry gets the running sum plus its weight. After entry ``DEPTH`` - 1 the sequence stays open
+   with expected index ``DEPTH``, so only a write with index 0 is accepted.
 4. Any other write is dropped. It sets ``ORDER`` and leaves the sequence as it was.
 
 An accepted write lands in the shadow copy of the selected tile, or of every tile, and has no effect on results
@@ -258,8 +266,8 @@ What is seen where requests meet
        performed on the edge at which the boundary takes an earlier arm is absorbed by it, as is any arm while
        armed. ``STATUS`` read after the acknowledge shows which, and ``COMMITS`` counts copies, not writes.
    * - a ``COMMIT`` write during an open drain (re-arm)
-     - Accepted. ``STATUS`` shows armed 1 and drain 1, table writes stay refused, and the commit is taken by a
-       boundary after the drain closes.
+     - Accepted. ``STATUS`` shows armed 1 until a boundary after the drain takes the commit, and table writes
+       stay refused.
    * - a ``TBL_WRITE`` against a ``COMMIT``
      - A write acknowledged before the ``COMMIT`` request is presented is part of the committed tables. A write
        presented after the ``COMMIT`` acknowledge is refused, and sets ``REFUSED``, until the copy is made. A
@@ -273,11 +281,12 @@ What is seen where requests meet
        selection is dropped with ``ORDER`` set, unless it is index 0, which starts that table again and closes
        the other. A write to one tile and a write to all tiles are different selections.
    * - a register access to a core register against ``rst_n``
-     - Not performed while the core is in reset, and not acknowledged meanwhile except as follows. An access
-       that the core had performed before the reset is either acknowledged within two ``clk_reg`` edges of the
-       reset's start and not repeated, or performed again after the release and then acknowledged. Its effect on
-       reset state is cleared by the reset in both cases, and only a table entry it wrote remains. An access
-       presented during the reset is performed once after the release.
+     - Not performed while the core is in reset, and acknowledged only once the core has performed it after
+       the release. ``reg_ack`` falls with the reset, even in an acknowledge cycle. An access that the core had
+       performed before the reset and whose acknowledge was not sampled is performed again after the release.
+       The reset clears its effect on reset state, and only a table entry it wrote remains. A table write that
+       the core has performed always reaches its shadow entry, even when ``rst_n`` falls within its three edges.
+       An access presented during the reset is performed once after the release.
    * - a register access against ``rst_n`` for a register-domain address
      - Acknowledged as usual, since the register domain is not in reset.
    * - a register access against ``rst_reg_n``
@@ -294,7 +303,9 @@ What is seen where requests meet
        tables as they stand.
    * - both resets together
      - Everything with a reset is cleared and the block behaves as after power-up, with the tables unchanged.
-       The order of the two releases is free.
+       The order of the two releases is free. While one reset lasts after the other has ended, the row of that
+       reset alone applies, so a core write in flight when ``rst_n`` is released first can still be performed
+       once.
 
 
 Tile ports

@@ -2,12 +2,13 @@
 Moonstone-DWE plan
 =====================
 
-Moonstone-DWE returns, for each pair of surface-code defects, the weight of the cheapest path between them on
-the space-time decoding lattice. The lattice is a product of one-dimensional chains, so a path weight is a sum
-of per-axis offsets that we read from prefix-sum tables. One engine serves eight matcher lanes with eight tiles,
-one per logical patch, and the ASIC carries four engines. We build it in ASAP7 at 1.125 GHz and sign it off at
-two levels, ``dwe_tile``, hardened once and placed eight times, and ``dwe_top``, which holds the tiles, the
-crossbar, the return path, the table update pipeline and the register port.
+Moonstone-DWE returns, for each pair of surface-code defects, a path weight between them on the space-time
+decoding lattice, the least of a Manhattan, a diagonal and a via-boundary candidate. The lattice is a product of
+one-dimensional chains, so a path weight is a sum of per-axis offsets that we read from prefix-sum tables. One
+engine serves eight matcher lanes with eight tiles, one per logical patch, and the ASIC carries four engines. We
+build it in ASAP7 at 1.125 GHz and sign it off at two levels, ``dwe_tile``, hardened once and placed eight times,
+and ``dwe_top``, which holds the tiles, the crossbar, the return path, the table update pipeline and the register
+port.
 
 This document is the specification. Ports, field layouts and registers are in the interface specification,
 and the reference model in ``model/`` follows both.
@@ -44,9 +45,10 @@ its table. For a valid pair we read every table twice, at the two defects, and f
   xb differs from xa
 * the via-boundary candidate B = bd(a) + bd(b)
 
-The weight is the least candidate that counts, and ties go to M, then G, then B. Three 14-bit terms sum to at
-most 49,149, so every candidate fits the 16-bit weight without saturation. The far-end difference is taken
-modulo 2^14, which matters only for tables that bad loads left out of order, and the model does the same.
+The weight is the least candidate that counts, and ties go to M, then G, then B. A path that mixes diagonal and
+row or time steps is not a candidate, so for such a pair the weight can exceed the cheapest path's. Three 14-bit
+terms sum to at most 49,149, so every candidate fits the 16-bit weight without saturation. The far-end difference
+is taken modulo 2^14, which matters only for tables that bad loads left out of order, and the model does the same.
 
 A pair with any coordinate at or above ``DEPTH`` - 1 is invalid. Its weight is all ones and its class names the
 axes that failed. The patch number selects the tile (patch k goes to tile k), and every patch value is legal.
@@ -139,6 +141,8 @@ A load is one unbroken sequence for one table and one tile selection. The update
 * A write continues the open sequence when its selection is the same and its index is the expected one.
 * Any other write is dropped and sets the sticky ``ORDER`` flag, and a dropped write leaves the sequence as it
   was. An index at or above ``DEPTH`` is dropped the same way.
+* After entry ``DEPTH`` - 1 the sequence stays open with expected index ``DEPTH``, so only a write with index 0
+  is accepted.
 * Core reset and the arming of a commit close the sequence.
 
 Interleaving two loads therefore never mixes their sums. The second one to start closes the first, and every
@@ -280,11 +284,11 @@ A reset of ``rst_n`` alone
 * The register port keeps working for its own registers. An access to a core register is not performed while
   the core is in reset, and the register side holds its request.
 * An access presented during the reset is performed once after the release and then acknowledged.
-* An access that the core had performed before the reset is either acknowledged from the acknowledge already
-  on its way back (within two ``clk_reg`` edges of the reset's start) and not repeated, or, when the reset
-  lowered the acknowledge before the register side saw it, performed again after the release and then
-  acknowledged. Either way the reset cleared the first execution's effect on reset state, so only a table entry
-  written by it remains.
+* The register side finishes a core access only while the core is out of reset as ``clk_reg`` sees it, and
+  ``reg_ack`` falls with the reset, even in an acknowledge cycle. An access that the core had performed before
+  the reset and whose acknowledge was not sampled is therefore performed again after the release and then
+  acknowledged. The reset cleared the first execution's effect on reset state, so only a table entry written
+  by it remains.
 
 A reset of ``rst_reg_n`` alone
 ------------------------------
@@ -301,7 +305,9 @@ Both resets together
 --------------------
 
 Everything with a reset is cleared, and after both releases the block behaves as after power-up except that
-the tables keep their contents. The order of the two releases is free.
+the tables keep their contents. The order of the two releases is free. While one reset lasts after the other
+has ended, the rule of that reset alone applies, so a core write in flight when ``rst_n`` is released first can
+still be performed once.
 
 
 Scan

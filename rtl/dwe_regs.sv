@@ -44,7 +44,11 @@ module dwe_regs
   assign core_select = reg_addr >= ADDRESS_CORE_FIRST && reg_addr <= ADDRESS_CORE_LAST;
   assign start_local = idle && reg_req && !core_select;
   assign start_core = idle && reg_req && core_select && !acknowledge_seen;
-  assign finish_core = core_request && acknowledge_seen;
+
+  // A core access finishes only while the core is out of reset as clk_reg sees it. An acknowledge from before a
+  // core reset can still cross after the reset has started, so the request is held through the reset instead,
+  // and the core performs the access after the release, before core_ready lets it finish.
+  assign finish_core = core_request && acknowledge_seen && core_ready;
 
   // LOCAL REGISTERS
   logic        scratch_clk;
@@ -127,7 +131,7 @@ module dwe_regs
     end else begin
       ack_state <= start_local || finish_core;
       ack_core <= finish_core;
-      core_request <= start_core || (core_request && !acknowledge_seen);
+      core_request <= start_core || (core_request && !finish_core);
     end
   end
 
@@ -135,9 +139,9 @@ module dwe_regs
     reg_rdata <= read_next;
   end
 
-  // Both resets assert asynchronously, so reg_ack falls as either arrives. A core access whose acknowledge
-  // meets a core reset is dropped here; the requester still holds reg_req, so the access starts again and is
-  // performed once more after the core leaves reset.
+  // Both resets assert asynchronously, so reg_ack falls as either arrives. A core reset that arrives in the
+  // acknowledge cycle of a core access masks it, and the requester, still holding reg_req, starts the access
+  // again, which the core performs once after it leaves reset.
   assign reg_ack = ack_state && register_rst_n && !(ack_core && !core_ready);
 
   // CORE SIDE OF THE CROSSING

@@ -450,6 +450,14 @@ module dwe_tb;
   int          reset_writes_lost;
   int          arms_absorbed;
   int          reset_phases [4];
+  int          commit_resets_after;
+  int          commit_resets_repeated;
+  int          reset_ack_from_sample;
+  int          reset_ack_from_release;
+  int          commit_register_done;
+  int          commit_register_lost;
+  int          commit_both_done;
+  int          commit_both_lost;
 
   function automatic longint first_edge_after(longint at_time);
     longint index;
@@ -1637,9 +1645,6 @@ module dwe_tb;
   task automatic test_resets();
     logic [31:0] rdata;
     access       request;
-    longint      drive_edge;
-    longint      ack_edge;
-    int          length;
     bit          fork_done;
 
     start_up();
@@ -1729,37 +1734,8 @@ module dwe_tb;
       write_register(ADDR_SCRATCH, $urandom);
     end
 
-    // a core reset in each cycle of a core register transfer
-    fork
-      begin
-        reg_access(1, ADDR_COMMIT, 1, rdata, request);
-      end
-    join_none
-    wait (last_request != null && outstanding == 1);
-    drive_edge = core_edge;
-    wait (outstanding == 0);
-    ack_edge = core_edge;
-    commit_tables_armed();
-    length = int'(ack_edge - drive_edge) + 30;
-    $display("resets: core transfer takes %0d clk edges to the acknowledge", ack_edge - drive_edge);
-    for (int offset = 0; offset < length; offset++) begin
-      bit armed_after;
-      last_request = null;
-      fork
-        begin
-          reg_access(1, ADDR_COMMIT, 1, rdata, request);
-        end
-      join_none
-      wait (last_request != null);
-      wait_core(offset);
-      core_reset_pulse(4, core_high / 2);
-      wait (outstanding == 0);
-      wait (tracking);
-      wait_core(4);
-      armed_after = model.armed;
-      check_register(ADDR_STATUS, model.status_value(), $sformatf("COMMIT with a core reset %0d edges into the transfer", offset));
-      if (armed_after) commit_tables_armed();
-    end
+    // COMMIT writes against each reset, with every edge a boundary so that each performance makes one copy
+    commit_reset_sweeps();
 
     // a register reset in each half cycle of a core write transfer, from before the edge that samples the
     // request to after its acknowledge: performed at most once, and never when the reset came first
@@ -1819,6 +1795,206 @@ module dwe_tb;
     if (reset_writes_done == 0 || reset_writes_lost == 0) mismatch("bench: the register reset sweep did not reach both outcomes");
     background_traffic(100, 80);
     wait_idle();
+  endtask
+
+  // COMMIT AGAINST RESETS
+  // A reset edge is kept clear of the bench's sampling points, 40 ps before each clk edge and 100 ps before each
+  // clk_reg edge, so that the bench and the design see it at the same edge.
+  function automatic bit clear_of_samples(longint at_time);
+    longint core_phase;
+    longint register_phase;
+    core_phase = (at_time - core_edge_time) % core_period;
+    register_phase = (at_time - reg_edge_time) % reg_period;
+    return core_phase >= 10 && core_phase <= core_period - 60 && register_phase >= 50 && register_phase <= reg_period - 150;
+  endfunction
+
+  // A COMMIT write and a core reset of minimum length that falls offset_ps after the clk_reg edge sampling the
+  // write. The reset clears COMMITS, and with every edge a boundary each later performance adds one copy, so
+  // COMMITS reads 0 when the write was acknowledged before the reset, and 1 when it was acknowledged after it,
+  // which needs exactly one performance after the release.
+  task automatic commit_core_reset_trial(int offset_ps);
+    logic [31:0] rdata;
+    logic [31:0] commits;
+    access       request;
+    access       transfer;
+    longint      sample_edge;
+    longint      sample_time;
+    longint      fall_time;
+    longint      fall_edge;
+    longint      release_edge;
+    longint      ack_edge;
+    int          expected;
+
+    // a gap of a random number of cycles moves the phase of clk at the sampling edge
+    repeat ($urandom_range(3)) @(posedge clk_reg);
+    last_request = null;
+    fork
+      reg_access(1, ADDR_COMMIT, 1, rdata, request);
+    join_none
+    wait (last_request != null);
+    transfer = last_request;
+    sample_edge = reg_edge + 1;
+    sample_time = reg_edge_time + reg_period;
+    fall_time = sample_time + offset_ps;
+    while (!clear_of_samples(fall_time)) fall_time += 100;
+
+    #(fall_time - $time);
+    fall_edge = reg_edge + 1;
+    rst_n = 0;
+    #(4 * core_period);
+    rst_n = 1;
+    release_edge = reg_edge + 1;
+    wait (transfer.finished);
+    ack_edge = last_core_ack_edge;
+
+    wait (tracking);
+    wait_core(8);
+    reg_checks = 0;
+    read_register(ADDR_COMMITS, commits);
+    reg_checks = 1;
+
+    // ack_edge samples reg_ack, which the edge before it raised
+    if (ack_edge < fall_edge) begin
+      expected = 0;
+      commit_resets_after++;
+    end else begin
+      expected = 1;
+      commit_resets_repeated++;
+    end
+    if (ack_edge >= fall_edge) begin
+      if (ack_edge - 1 - sample_edge > reset_ack_from_sample) reset_ack_from_sample = int'(ack_edge - 1 - sample_edge);
+      if (ack_edge - 1 - release_edge > reset_ack_from_release) reset_ack_from_release = int'(ack_edge - 1 - release_edge);
+      if (ack_edge - 1 - release_edge > 10) begin
+        mismatch($sformatf("COMMIT acknowledged %0d clk_reg cycles after the first clk_reg edge after rst_n rose", ack_edge - 1 - release_edge));
+      end
+    end
+    if (commits !== 32'(expected)) begin
+      mismatch($sformatf("COMMITS %0d after a core reset falling %0d ps after the edge that samples a COMMIT write, expected %0d (reg_ack sampled %0d clk_reg edges after the sampling edge, %0d after the fall)",
+                         commits, fall_time - sample_time, expected, ack_edge - sample_edge, ack_edge - fall_edge + 1));
+    end
+    model.commits = int'(commits[15:0]);
+  endtask
+
+  // A COMMIT write and a register reset of minimum length that falls offset_ps after the clk_reg edge sampling
+  // the write, alone or with a core reset of minimum length falling at the same instant.
+  task automatic commit_register_reset_trial(int offset_ps, bit with_core);
+    logic [31:0] rdata;
+    logic [31:0] commits;
+    logic [31:0] status;
+    access       request;
+    access       transfer;
+    longint      sample_edge;
+    longint      fall_time;
+    longint      fall_edge;
+    int          commits_before;
+    string       what;
+
+    repeat ($urandom_range(3)) @(posedge clk_reg);
+    commits_before = model.commits;
+    last_request = null;
+    fork
+      reg_access(1, ADDR_COMMIT, 1, rdata, request);
+    join_none
+    wait (last_request != null);
+    transfer = last_request;
+    sample_edge = reg_edge + 1;
+    fall_time = reg_edge_time + reg_period + offset_ps;
+    while (!clear_of_samples(fall_time)) fall_time += 100;
+
+    #(fall_time - $time);
+    fall_edge = reg_edge + 1;
+    fork
+      register_reset_now(3 * reg_period);
+      if (with_core) begin
+        rst_n = 0;
+        #(4 * core_period);
+        rst_n = 1;
+      end
+    join
+    wait (transfer.finished);
+    wait (tracking);
+    while (reg_released < 2) @(posedge clk_reg);
+    wait_core(8);
+    reg_checks = 0;
+    read_register(ADDR_COMMITS, commits);
+    read_register(ADDR_STATUS, status);
+    reg_checks = 1;
+
+    what = $sformatf("%0s falling %0d clk_reg edges after the edge that samples a COMMIT write%0s",
+                     with_core ? "both resets" : "rst_reg_n", fall_edge - sample_edge,
+                     transfer.abandoned ? ", not acknowledged" : ", acknowledged before");
+    if (with_core) begin
+      // A core write in flight is performed at most once, and the core can leave reset while the register side
+      // still holds the request.
+      if (!transfer.abandoned || fall_edge <= sample_edge) begin
+        if (commits !== 32'h0) mismatch($sformatf("COMMITS %0d after %0s, expected 0", commits, what));
+      end else if (commits === 32'h0) begin
+        commit_both_lost++;
+      end else if (commits === 32'h1) begin
+        commit_both_done++;
+      end else begin
+        mismatch($sformatf("COMMITS %0d after %0s, expected 0 or 1", commits, what));
+      end
+    end else begin
+      if (!transfer.abandoned) begin
+        if (commits !== 32'(commits_before + 1)) mismatch($sformatf("COMMITS %0d after %0s, expected %0d", commits, what, commits_before + 1));
+      end else if (fall_edge <= sample_edge) begin
+        if (commits !== 32'(commits_before)) mismatch($sformatf("COMMITS %0d after %0s, expected %0d", commits, what, commits_before));
+        commit_register_lost++;
+      end else if (commits === 32'(commits_before)) begin
+        commit_register_lost++;
+      end else if (commits === 32'(commits_before + 1)) begin
+        commit_register_done++;
+      end else begin
+        mismatch($sformatf("COMMITS %0d after %0s, expected %0d or %0d", commits, what, commits_before, commits_before + 1));
+      end
+    end
+    if (status !== 32'h0) mismatch($sformatf("STATUS %08h after %0s", status, what));
+    model.commits = int'(commits[15:0]);
+  endtask
+
+  task automatic commit_reset_sweeps();
+    logic [31:0] rdata;
+    access       request;
+    access       transfer;
+    longint      sample_edge;
+    int          span;
+
+    wait_idle();
+    window_every = 1;
+
+    // an undisturbed write sets the span of the sweeps, from before the sampling edge to after the acknowledge
+    last_request = null;
+    fork
+      reg_access(1, ADDR_COMMIT, 1, rdata, request);
+    join_none
+    wait (last_request != null);
+    transfer = last_request;
+    sample_edge = reg_edge + 1;
+    wait (transfer.finished);
+    span = int'(last_core_ack_edge - sample_edge) * reg_period + 5000;
+    wait_core(8);
+
+    for (int offset = -4500; offset < span; offset += core_period) begin
+      commit_core_reset_trial(offset + $urandom_range(core_period - 1));
+    end
+    $display("resets: COMMIT writes against a core reset: %0d acknowledged before it, %0d performed again after the release",
+             commit_resets_after, commit_resets_repeated);
+    $display("resets: a core access that meets a core reset is acknowledged at most %0d clk_reg cycles after the edge that samples it, and %0d after the first clk_reg edge after rst_n rises",
+             reset_ack_from_sample, reset_ack_from_release);
+
+    // the first fall comes before the sampling edge
+    for (int offset = -4800; offset < span; offset += reg_period / 2) begin
+      commit_register_reset_trial(offset + $urandom_range(reg_period / 2 - 500), 0);
+    end
+    for (int offset = -4800; offset < span; offset += reg_period / 2) begin
+      commit_register_reset_trial(offset + $urandom_range(reg_period / 2 - 500), 1);
+    end
+    $display("resets: COMMIT writes against rst_reg_n: %0d performed without an acknowledge, %0d not performed",
+             commit_register_done, commit_register_lost);
+    $display("resets: COMMIT writes against both resets: %0d performed after the core's release, %0d not performed",
+             commit_both_done, commit_both_lost);
+    window_every = 0;
   endtask
 
   task automatic commit_tables_armed();
