@@ -71,13 +71,13 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 if {$test} {
-  # The tester drives every input from 0 to 500 ps after scan_clk falls at its pin and reads every output from
-  # 4.0 ns after scan_clk rises until the next rising edge. Every port register is on clk_shift0.
+  # The tester changes every input from 0.5 to 2.5 ns after scan_clk rises at its pin, and every output must be
+  # valid from 2.5 ns after that rise until the next one. Every port register is on clk_shift0.
   set tester_inputs [concat $pair_inputs $register_inputs $scan_inputs]
   set tester_outputs [concat $pair_outputs $register_outputs $scan_outputs]
-  set_input_delay -clock scan_clk -clock_fall -max 500 $tester_inputs
-  set_input_delay -clock scan_clk -clock_fall -min 0 $tester_inputs
-  set_output_delay -clock scan_clk -max 1000 $tester_outputs
+  set_input_delay -clock scan_clk -max 2500 $tester_inputs
+  set_input_delay -clock scan_clk -min 500 $tester_inputs
+  set_output_delay -clock scan_clk -max [expr {$shift_period - 2500}] $tester_outputs
   set_output_delay -clock scan_clk -min 0 $tester_outputs
 } else {
   set core_clock [at_mean_arrival clk]

@@ -151,6 +151,19 @@ check-flat-clock-spread:
 	if [ $$failed = 0 ]; then echo "FLAT CLOCK SPREAD PASS"; else echo "FLAT CLOCK SPREAD FAIL"; fi; \
 	exit $$failed
 
+# SCAN ENABLE SETTLE
+# The latest arrival of scan_en from its pin at every scan flop and clock gate of the flat block, at SS, against
+# the wait that the tester takes after each change of scan_en.
+SCAN_EN_SETTLE_LIMIT_PS ?= 1250
+.PHONY: check-scan-en-settle
+check-scan-en-settle:
+	@rm -rf $(FLAT_WORK)/scan_en && mkdir -p $(FLAT_WORK)/scan_en
+	$(call FLAT_SESSION,scan_en_settle.tcl,capture,slow,$(FLAT_WORK)/scan_en,LIMIT_SETTLE_PS=$(SCAN_EN_SETTLE_LIMIT_PS)) \
+	  > $(FLAT_WORK)/scan_en/session.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)  |^SCAN_EN SETTLE' $(FLAT_WORK)/scan_en/session.log; \
+	if [ $$status = 0 ] && grep -q '^SCAN_EN SETTLE PASS' $(FLAT_WORK)/scan_en/session.log; then exit 0; fi; \
+	echo "scan_en settle failed (log: $(FLAT_WORK)/scan_en/session.log)"; exit 1
+
 # TRUNK ESTIMATE
 # The top's tree stage balances its clock muxes' outputs with its own figures for the trunks; this compares
 # them with the routed trunks, one session a corner on each side (scripts/check_trunk_estimate.tcl).
@@ -210,6 +223,7 @@ check-selftest:
 	$(call check_must_fail,flat_timing_link,tclsh tests/cases/unlink_tile_cell.tcl $(FLAT_TILE_NETLIST) $(FLAT_WORK)/selftest/dwe_tile_unlinked.v && $(call FLAT_SESSION,flat_timing.tcl,func,slow,$(FLAT_WORK)/selftest/link,TILE_NETLIST=$(FLAT_WORK)/selftest/dwe_tile_unlinked.v),^FAIL  flat func slow: 8 instances unlinked)
 	$(call check_must_fail,flat_timing_annotation,tclsh tests/cases/drop_tile_spef_nets.tcl $(FLAT_TILE_SPEF) $(FLAT_WORK)/selftest/dwe_tile_half.spef && $(call FLAT_SESSION,flat_timing.tcl,func,slow,$(FLAT_WORK)/selftest/annotation,TILE_SPEF=$(FLAT_WORK)/selftest/dwe_tile_half.spef),^FAIL  flat func slow annotation tile_slot)
 	$(call check_must_fail,flat_clock_spread,$(call FLAT_SESSION,check_clock_spread.tcl,func,slow,$(FLAT_WORK)/selftest/spread,LIMIT_SPREAD_PS=1),^FAIL  flat func slow clk: spread)
+	$(call check_must_fail,scan_en_settle,$(call FLAT_SESSION,scan_en_settle.tcl,capture,slow,$(FLAT_WORK)/selftest/scan_en,LIMIT_SETTLE_PS=100),^FAIL  scan_en settle slow: [0-9]+ SE pins)
 	$(MAKE) --no-print-directory check-eco-slew-damaged
 	$(MAKE) --no-print-directory check-views-damaged
 	$(MAKE) --no-print-directory check-clock-guard-damaged

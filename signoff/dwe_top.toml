@@ -40,8 +40,8 @@ output_ns = [0.0, 0.400]
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 1.0]
+input_ns = [0.5, 2.5]
+output_ns = [0.0, 2.5]
 
 
 [[inserted]]

@@ -5,7 +5,7 @@ TOP_CONFIG := $(CURDIR)/flow/dwe_top/config.mk
 TOP_WORK := $(CURDIR)/build/dwe_top
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/dwe_top/base
-TOP_NUM_CORES ?= 6
+TOP_NUM_CORES ?= 12
 
 # TILE VIEWS
 # the tile flow's products unless make is given others
