@@ -142,27 +142,12 @@ ci:
 
 # SIGN-OFF
 # both levels to GDS from the sources, then sign-off and the project's checks, each counted
-.PHONY: signoff handoff
+.PHONY: signoff
 signoff:
 	bash scripts/signoff_all.sh
-
-# HAND-OFF VIEWS
-# what the chip integrator takes: layout, abstracts, timing views, the tile's clock latency by pin transition,
-# netlists, parasitics, chain order and IR maps, copied from the results of both levels
-HANDOFF := $(CURDIR)/build/handoff
-HANDOFF_TILE := $(CURDIR)/build/dwe_tile/results/asap7/dwe_tile/base
-HANDOFF_TOP := $(CURDIR)/build/dwe_top/results/asap7/dwe_top/base
-handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dwe_tile $(HANDOFF)/dwe_top
-	cp $(addprefix $(HANDOFF_TILE)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc dwe_tile.lef \
-	  dwe_tile_slow.lib dwe_tile_typical.lib dwe_tile_fast.lib dwe_tile_clock_slow.txt dwe_tile_clock_typical.txt \
-	  dwe_tile_clock_fast.txt scan_chains.txt) $(HANDOFF)/dwe_tile/
-	cp $(addprefix $(HANDOFF_TOP)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc scan_chains.txt) \
-	  $(HANDOFF)/dwe_top/
-	mkdir -p $(HANDOFF)/ir_maps && cp $(CURDIR)/build/power/maps/ir_*.csv $(CURDIR)/build/power/maps/ir_*.png \
-	  $(HANDOFF)/ir_maps/
 
 -include flow/dwe_top/top.mk
 -include flow/checks.mk
 -include flow/shift.mk
 -include flow/power.mk
+-include flow/handoff.mk

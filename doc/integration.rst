@@ -66,8 +66,9 @@ divider is held at its start state, and neither reset affects it.
    registers of tiles 2, 3, 6 and 7 take one rising edge as their muxes switch (the capture simulation counts
    it). It comes before the first load, so no pattern depends on it.
 3. Raise ``scan_en``, wait at least 1.25 ns, one ``clk_test`` period, and shift the first load. Every change of
-   ``scan_en`` takes this wait before the next ``clk_test`` pulse, since the constraints bound ``scan_en`` to
-   that period from its pin.
+   ``scan_en`` takes this wait before the next ``clk_test`` pulse. ``make check-scan-en-settle`` holds the
+   latest arrival of ``scan_en`` from its pin at every scan flop and clock gate of both levels to that wait at
+   SS, on the routed block.
 4. Lower ``scan_en`` and apply the capture group.
 5. Raise ``scan_en`` and shift out the response while shifting in the next load, then repeat from step 4.
 6. To leave, stop ``clk_test``, lower ``scan_en`` and then ``test_mode``, start ``clk`` and ``clk_reg``, and go
@@ -128,21 +129,47 @@ The chip team places only ``dwe_top`` and never places or edits a tile.
 Hand-off views
 ==============
 
-For each of ``dwe_tile`` and ``dwe_top`` the Makefile builds these from a clean checkout:
+``make handoff`` builds both levels where they are not current and writes the views into ``build/handoff``, one
+folder a level and one for the IR maps.
 
-* GDS;
-* LEF abstract;
-* Liberty timing model for each mode and corner; the tile's models limit the slew at every input pin to
-  320 ps less the largest slew that the tile's own wire adds behind a pin (305, 304 and 303 ps at SS, TT and
-  FF in r21), so that the top's design repair and sign-off read the tile's pins against the kit's 320 ps;
-* the tile's clock latency for each corner by the transition at its clock pin (``dwe_tile_clock_slow.txt``,
-  ``_typical`` and ``_fast``): the earliest and latest early, late and mid arrival over its register clock
-  pins, since the Liberty models' clock tree path is taken with no transition at the pin (at SS the tile's
-  registers are clocked 14 to 16 ps later with the 90 ps that the top's muxes give the pin);
-* Verilog netlist;
-* SPEF;
-* SDC for func, shift and capture.
+====================================  ===============================  ===============================
+view                                  ``dwe_tile``                     ``dwe_top``
+====================================  ===============================  ===============================
+layout                                ``6_final.gds``                  ``6_final.gds``
+LEF abstract                          ``dwe_tile.lef``                 ``dwe_top.lef``
+Verilog netlist                       ``6_final.v``                    ``6_final.v``
+SPEF                                  ``6_final.spef``                 ``6_final.spef``
+Liberty, each mode and corner         ``dwe_tile_MODE_CORNER.lib``     ``dwe_top_MODE_CORNER.lib``
+SDC, each mode                        ``dwe_tile_MODE.sdc``            ``dwe_top_MODE.sdc``
+clock latency by pin transition       ``dwe_tile_clock_CORNER.txt``
+scan chain order and lengths          ``scan_chains.txt``              ``scan_chains.txt``
+flops kept off the chains                                              ``unchained_flops.txt``
+IR maps, functional and shift peak                                     ``ir_maps/``
+====================================  ===============================  ===============================
 
-For ``dwe_top`` it also builds the scan chain order with each chain's length, the list of flops kept off the
-chains, and the IR maps for the functional and the shift peak. Figures in this document are the plan's until the
-measured ones from the first full build replace them.
+MODE is ``func``, ``shift`` or ``capture`` and CORNER is ``slow``, ``typical`` or ``fast``.
+
+* The SDC files are the mode's constraints as read on the final database with the tree built, written out by
+  OpenSTA. The port delays that the constraints count from the mean clock arrival keep their reference pin, a
+  register clock pin of the level's netlist, and cells are named without their library, so that a session
+  with the netlist and any corner's Liberty reads them.
+* Each Liberty model is written in a session with its corner alone, from the mode's SDC without
+  ``set_driving_cell`` and with no source latency. In the shift models the scan flops' SE pins, and at the top
+  the tiles' ``scan_en`` pins, are held at 1 in place of the port, since OpenSTA passes no clock edge through a
+  clock gate whose SE is held at 1. ``scan_clk``, a clock on an output port, clocks no register and is left out
+  of the top's models.
+* The tile's models limit the slew at every input pin to 320 ps less the largest slew that the tile's own wire
+  adds behind a pin (305, 304 and 303 ps at SS, TT and FF), so that the top's design repair and sign-off read
+  the tile's pins against the kit's 320 ps.
+* The clock latency files give, for each corner, the earliest and latest early, late and mid arrival over the
+  tile's register clock pins by the transition at its clock pin, since the Liberty models take the clock tree
+  path with no transition at the pin (at SS the tile's registers are clocked 14 to 16 ps later with the 90 ps
+  that the top's muxes give the pin).
+* The flops kept off the chains are the top's flops with an asynchronous reset, the reset synchronizers and
+  the shift divider, with each one's master and clock net.
+* The top's own flow and sign-off time the tile by its flow views (``dwe_tile_slow.lib``, ``_typical`` and
+  ``_fast``), written from the flow's constraints with ``scan_en`` free, so that one model serves every mode.
+  They are not part of the hand-off.
+
+The last step of ``make handoff`` checks that every file is there and not empty, that a plain OpenSTA session
+reads every Liberty model, and that one reads each SDC on its level's netlist without an error or a warning.

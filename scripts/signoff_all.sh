@@ -86,12 +86,15 @@ wait
     step wells-damaged make check-wells-damaged CHECK_LEVEL=dwe_top
     step flat-timing make check-flat-timing
     step flat-clock-spread make check-flat-clock-spread
+    step scan-en-settle make check-scan-en-settle
     step selftest make check-selftest
 ) &
 (
     step scan-sim make scan-sim
     step capture-sim-top-damaged make capture-sim-top-damaged
     step ir-maps make ir-maps
+    step handoff make handoff
+    step handoff-damaged make handoff-views-damaged
     step ir-maps-damaged make ir-maps-damaged
 ) &
 wait
@@ -99,8 +102,8 @@ wait
 # every step must have left its result
 expected=(tile top power-sources tile-signoff dwe_tile-targets dwe_tile-cells dwe_tile-clock-spread fourstate
     shift-sim-tile-damaged capture-sim-tile-damaged top-signoff dwe_top-targets dwe_top-cells
-    dwe_top-clock-spread trunk-estimate dwe_top-wells wells-damaged flat-timing flat-clock-spread selftest scan-sim
-    capture-sim-top-damaged ir-maps ir-maps-damaged)
+    dwe_top-clock-spread trunk-estimate dwe_top-wells wells-damaged flat-timing flat-clock-spread scan-en-settle
+    selftest scan-sim capture-sim-top-damaged ir-maps handoff handoff-damaged ir-maps-damaged)
 passed=0
 open=0
 failed=0

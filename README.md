@@ -24,7 +24,9 @@ record all pass, and lvs stays open on its wells item, a tool fault listed in `s
 check-wells` stands in), so the verdict is SIGNOFF OPEN. r26 trimmed the clock branches over twelve buffer
 masters (ca99680), with the top rebuilt from its tree stage; its figures passed `record` against r24's and were
 then written as the record with `signoff run --record` and compared by one more run
-(runs/r26_fine_trim.rst). The figures below are r26's.
+(runs/r26_fine_trim.rst). The figures below are r26's. The register port's mend (04c6d91) and the tester windows of
+the shift and capture constraints (6b76bed) came after r26, so r26's layout is not that of the present RTL and
+constraints.
 
 ## Targets and measured results
 
@@ -87,9 +89,10 @@ Verilator, Icarus Verilog and KLayout's Python module. Nothing of the kit is cop
 make tile                # tile to GDS, its ECO, LEF and Liberty per corner
 make top                 # top to GDS with the tile's views, and its ECO
 make signoff             # both levels from the sources, sign-off of both, and every project check
-make handoff             # GDS, LEF, Liberty, netlists, SPEF, chain order and IR maps in build/handoff
+make handoff             # the hand-off views of both levels in build/handoff, built first where needed
 make check-flat-timing   # both netlists and parasitics, every mode and corner
 make check-flat-clock-spread
+make check-scan-en-settle  # scan_en from its pin to every scan flop and clock gate, flat, at SS
 make check-trunk-estimate  # the tree stage's trunk figures against the routed trunks
 make scan-sim            # shift and capture through every chain of both levels
 make ir-maps             # IR maps of the functional and shift peaks
@@ -97,6 +100,13 @@ make ci                  # the checks of every landing
 ```
 
 Each stage keeps its database under `build/` and is redone when the content of its inputs changes.
+
+`make handoff` writes, for both levels, the layout, the LEF abstract, the netlist, the SPEF, a Liberty model for
+each mode and corner, an SDC for each mode that a session without the sign-off tool reads, and the chain order,
+and for the top the flops kept off the chains and the IR maps of both peaks. It ends with a check that every
+view is there and that OpenSTA reads each model and each SDC on its netlist, and that check fails, as it must, on
+an SDC with one port renamed (`make handoff-views-damaged`). The integration notes, section Hand-off views, list
+the files.
 
 ## Test
 
