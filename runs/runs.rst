@@ -35,6 +35,7 @@ r24    both      trunk estimate         +42.4      0         +5.7      0        
 r25    both      stamps, top synth      +42.4      0         +5.7      0         0      1,934 + 8     r25
 r26    both      fine trim, 12 masters  +51.7      0         +7.3      0         0      1,933 + 8     r26
 r27    dwe_top   pair budgets, trial    +20.5      0         +7.1      0         0      1,938 + 8     r27
+r28    both      access mend, windows   +20.9      0         +3.0      0         0      1,907 + 8     r28
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -75,3 +76,7 @@ hold are the top's sign-off figures, which passed ``record`` against r24's and w
 r27 times the pair inputs from the measured references, with the top rebuilt from its synthesis on a branch that
 did not land: its slack and hold are the top's sign-off figures, which passed ``record`` against r26's, and its
 trunk estimate check fails, so the design and the record stay r26's.
+r28 mends the core access raced by a core reset, takes the tester windows into the shift and capture
+constraints and builds the hand-off views, with both levels rebuilt from an empty build folder: its slack and
+hold are the top's sign-off figures, which failed ``record`` against r26's on synthesized cells, excepted
+endpoints and wire length and were then recorded with ``signoff run --record``.
