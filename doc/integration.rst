@@ -139,7 +139,7 @@ layout                                ``6_final.gds``                  ``6_final
 LEF abstract                          ``dwe_tile.lef``                 ``dwe_top.lef``
 Verilog netlist                       ``6_final.v``                    ``6_final.v``
 SPEF                                  ``6_final.spef``                 ``6_final.spef``
-Liberty, each mode and corner         ``dwe_tile_MODE_CORNER.lib``     ``dwe_top_MODE_CORNER.lib``
+Liberty, each corner                  ``dwe_tile_MODE_CORNER.lib``     ``dwe_top_func_CORNER.lib``
 SDC, each mode                        ``dwe_tile_MODE.sdc``            ``dwe_top_MODE.sdc``
 clock latency by pin transition       ``dwe_tile_clock_CORNER.txt``
 scan chain order and lengths          ``scan_chains.txt``              ``scan_chains.txt``
@@ -147,7 +147,11 @@ flops kept off the chains                                              ``unchain
 IR maps, functional and shift peak                                     ``ir_maps/``
 ====================================  ===============================  ===============================
 
-MODE is ``func``, ``shift`` or ``capture`` and CORNER is ``slow``, ``typical`` or ``fast``.
+MODE is ``func``, ``shift`` or ``capture`` and CORNER is ``slow``, ``typical`` or ``fast``. The top has no
+Liberty model of shift or capture. In those modes its registers are clocked by the shift phases, which are
+generated inside the block, and OpenSTA's model writer gives no check or clock-to-output arc of a register whose
+clock enters at no port, so such a model would hold combinational arcs alone. The chip team times the top's test
+modes by ``dwe_top_shift.sdc`` and ``dwe_top_capture.sdc``, whose windows against ``scan_clk`` sign-off closes.
 
 * The SDC files are the mode's constraints as read on the final database with the tree built, written out by
   OpenSTA. The port delays that the constraints count from the mean clock arrival keep their reference pin, a

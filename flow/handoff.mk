@@ -7,6 +7,13 @@ HANDOFF_JOBS ?= 4
 HANDOFF_LEVELS := dwe_tile dwe_top
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := slow typical fast
+
+# The top's registers in shift and capture are clocked by the shift phases, which are generated inside the block,
+# and write_timing_model writes no check or clock-to-output arc of a register whose clock enters at no port, so
+# the top has timing models of func alone and its test modes are given by its SDC.
+HANDOFF_MODEL_MODES_dwe_tile := func shift capture
+HANDOFF_MODEL_MODES_dwe_top := func
+HANDOFF_MODEL_PAIRS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODEL_MODES_$(level)),$(level)-$(mode)))
 HANDOFF_RESULTS_dwe_tile ?= $(TILE_RESULTS)
 HANDOFF_RESULTS_dwe_top ?= $(TOP_RESULTS)
 HANDOFF_MAP_FILES := $(foreach peak,functional shift,$(foreach rail,VDD VSS,ir_$(peak)_$(rail).csv ir_$(peak)_$(rail).png)) \
@@ -75,7 +82,7 @@ handoff-lib-$(1)-$(2)-$(3): handoff-sdc-$(1)-$(2)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODEL_MODES_$(level)),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_model_rule,$(level),$(mode),$(corner))))))
 
 # TOP ABSTRACT AND FLOPS OFF THE CHAINS
@@ -99,8 +106,9 @@ handoff-copy-%:
 handoff-copy-maps:
 	cp $(addprefix $(POWER_MAPS)/,$(HANDOFF_MAP_FILES)) $(HANDOFF)/ir_maps/
 
-HANDOFF_STEPS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+HANDOFF_STEPS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODEL_MODES_$(level)), \
   $(foreach corner,$(HANDOFF_CORNERS),handoff-lib-$(level)-$(mode)-$(corner)))) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(level)-$(mode))) \
   handoff-lef-dwe_top handoff-unchained-dwe_top $(addprefix handoff-copy-,$(HANDOFF_LEVELS) maps)
 
 # Every view is tried, so that one failure does not hide another, and the check then reports every view.
@@ -119,7 +127,7 @@ handoff-views:
 # Every listed file is there and not empty, a plain OpenSTA session reads every model, and another reads each
 # SDC on its level's netlist with the kit's slow cells (and the tile's model of the same mode at the top)
 # without a message.
-HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).lib))
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODEL_MODES_$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).lib))
 HANDOFF_FILES_dwe_tile := $(HANDOFF_COPIES_dwe_tile) $(call HANDOFF_MODELS,dwe_tile) \
   $(foreach mode,$(HANDOFF_MODES),dwe_tile_$(mode).sdc)
 HANDOFF_FILES_dwe_top := $(HANDOFF_COPIES_dwe_top) dwe_top.lef unchained_flops.txt $(call HANDOFF_MODELS,dwe_top) \
@@ -150,15 +158,15 @@ handoff-check:
 	    failed=1; \
 	  fi; \
 	done; \
-	for level in $(HANDOFF_LEVELS); do \
-	  for mode in $(HANDOFF_MODES); do \
-	    for corner in $(HANDOFF_CORNERS); do \
-	      file=$(HANDOFF)/$$level/$${level}_$${mode}_$${corner}.lib; \
-	      CHECK_VIEW=liberty CHECK_LABEL="$$level $$mode $$corner liberty" CHECK_FILE=$$file CHECK_CELL=$$level \
-	        $(HANDOFF_CHECK) > $(HANDOFF_WORK)/check/lib_$${level}_$${mode}_$${corner}.log 2>&1 || failed=1; \
-	      grep -hE '^(PASS|FAIL)  ' $(HANDOFF_WORK)/check/lib_$${level}_$${mode}_$${corner}.log \
-	        || { echo "FAIL  handoff $$level $$mode $$corner liberty: no verdict"; failed=1; }; \
-	    done; \
+	for pair in $(HANDOFF_MODEL_PAIRS); do \
+	  level=$${pair%%-*}; \
+	  mode=$${pair#*-}; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    file=$(HANDOFF)/$$level/$${level}_$${mode}_$${corner}.lib; \
+	    CHECK_VIEW=liberty CHECK_LABEL="$$level $$mode $$corner liberty" CHECK_FILE=$$file CHECK_CELL=$$level \
+	      $(HANDOFF_CHECK) > $(HANDOFF_WORK)/check/lib_$${level}_$${mode}_$${corner}.log 2>&1 || failed=1; \
+	    grep -hE '^(PASS|FAIL)  ' $(HANDOFF_WORK)/check/lib_$${level}_$${mode}_$${corner}.log \
+	      || { echo "FAIL  handoff $$level $$mode $$corner liberty: no verdict"; failed=1; }; \
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(HANDOFF_SDC_CHECKS); \

@@ -72,7 +72,17 @@ scan_en settle                 42,720 SE pins, the latest 966.9 ps after the pin
                                ``diagonal_table.entry[18].shadow[5]`` (limit 1,250 ps); the check fails
                                at a 100 ps limit, as it must
 trunk estimate                 passes: at most 2.8 ps at SS and 2.2 ps at FF (r26: 4.7 and 3.8)
-make signoff                   see the README, which gives the step count
+IR maps                        functional (51.42 mW at SS) VDD 2.10%, VSS 1.84% (r26: 2.09% and 2.11%);
+                               shift (35.69 mW) VDD 1.06%, VSS 0.98% (r26: 1.00% and 0.97%); sign-off's
+                               ir check 0.70% and 0.59% against 1.6%
+hand-off                       ``make handoff`` in ``make signoff`` failed: the top's shift and capture
+                               models held no register arc (OpenSTA's model writer gives none for a
+                               register whose clock is generated inside the block), and the check stopped
+                               them, as it must; once the top was given models of func alone, its shift
+                               and capture SDC were left unwritten, since only the models' steps asked for
+                               them. With both mended (``flow/handoff.mk``), ``make handoff`` ran again by
+                               hand (23:21 to 23:24) and passed its check, 12 Liberty models and 6 SDC files, and
+                               its bad input failed it as it must
 =============================  ===========================================================================
 
 The 132 further excepted endpoints were not traced one by one. The mend brings ``core_ready`` into the

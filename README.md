@@ -48,12 +48,12 @@ run compared them (runs/r28_core_access_windows.rst). The figures below are r28'
 | `scan_en` settle | 1.25 ns, the tester's wait after each change | 966.9 ps at SS, the latest of 42,720 scan flop and clock gate SE pins of the flat block (tile 7's `diagonal_table.entry[18].shadow[5]`) | r28, `make check-scan-en-settle` |
 | SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r28, `scripts/check_cells.tcl` |
 | hold buffers per level | under 8% of cell area | tile 7.11%, top 5.95% (r26: 6.95%) | r28, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.42 mW at SS): VDD 2.09%, VSS 2.11% (tile 2.98 and 2.82 mV plus top 10.19 and 10.49 mV); shift peak (35.65 mW): VDD 1.00%, VSS 0.97% (r24: 2.09%, 2.12%, 1.00%, 0.98%); sign-off's ir check passes (0.73% and 0.91% against its 1.6%) | r26, `make ir-maps`; sign-off r26 |
-| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.29%, VSS 1.33% (8.15 and 8.39 mV, the 1.25x map's top drop divided by 1.25; r24: 1.29% and 1.33%; r13, before the denser upper grid: 1.65% and 1.70%) | r26, `make ir-maps` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.42 mW at SS): VDD 2.10%, VSS 1.84% (tile 2.98 and 2.82 mV plus top 10.27 and 8.78 mV); shift peak (35.69 mW): VDD 1.06%, VSS 0.98% (r26: 2.09%, 2.11%, 1.00%, 0.97%); sign-off's ir check passes (0.70% and 0.59% against its 1.6%) | r28, `make ir-maps`; sign-off r28 |
+| the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.30%, VSS 1.11% (8.22 and 7.02 mV, the 1.25x map's top drop divided by 1.25; r26: 1.29% and 1.33%; r13, before the denser upper grid: 1.65% and 1.70%) | r28, `make ir-maps` |
 | DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r28 (both levels' sign-off) |
 | LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r28 (signoff 1.6d) |
 
-The map of the functional peak's VDD drop on r26, made by `scripts/ir_maps.py`, is
+The map of the functional peak's VDD drop on r28, made by `scripts/ir_maps.py`, is
 `doc/images/ir_functional_vdd.png`.
 
 ## Size
@@ -103,9 +103,11 @@ make ci                  # the checks of every landing
 
 Each stage keeps its database under `build/` and is redone when the content of its inputs changes.
 
-`make handoff` writes, for both levels, the layout, the LEF abstract, the netlist, the SPEF, a Liberty model for
-each mode and corner, an SDC for each mode that a session without the sign-off tool reads, and the chain order,
-and for the top the flops kept off the chains and the IR maps of both peaks. It ends with a check that every
+`make handoff` writes, for both levels, the layout, the LEF abstract, the netlist, the SPEF, Liberty models for
+each corner, an SDC for each mode that a session without the sign-off tool reads, and the chain order, and for
+the top the flops kept off the chains and the IR maps of both peaks. The tile has a model for each mode; the
+top has models of func alone, since OpenSTA's model writer gives no arc of a register clocked by a clock
+generated inside the block, as the shift phases are, so the top's shift and capture are handed off as SDC only. It ends with a check that every
 view is there and that OpenSTA reads each model and each SDC on its netlist, and that check fails, as it must, on
 an SDC with one port renamed (`make handoff-views-damaged`). The integration notes, section Hand-off views, list
 the files.
@@ -139,7 +141,7 @@ independent of the checkout's path (r25); the tree stage's clock branches within
 the tile's utilization near 60% placed and routed (r16); shift and capture simulation of all 32 chains on the
 routed netlists (r28); a core register access raced by a core reset performed once after the release (r28);
 the tester windows of the interface specification timed in shift and capture, and the settle of `scan_en`
-measured flat (r28); the hand-off views of both levels from `make handoff`.
+measured flat (r28); the IR drop of both peaks (r28); the hand-off views of both levels from `make handoff`.
 
 Open (the first item is the row in `signoff/pending`):
 
