@@ -83,6 +83,8 @@ hand-off                       ``make handoff`` in ``make signoff`` failed: the 
                                them. With both mended (``flow/handoff.mk``), ``make handoff`` ran again by
                                hand (23:21 to 23:24) and passed its check, 12 Liberty models and 6 SDC files, and
                                its bad input failed it as it must
+make signoff                   19:00 to 23:27: ``25 passed, 0 open, 2 failed``, the failed steps the top's
+                               sign-off (``record``, before it was rewritten) and the hand-off
 =============================  ===========================================================================
 
 The 132 further excepted endpoints were not traced one by one. The mend brings ``core_ready`` into the
