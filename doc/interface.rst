@@ -286,7 +286,9 @@ What is seen where requests meet
        performed before the reset and whose acknowledge was not sampled is performed again after the release.
        The reset clears its effect on reset state, and only a table entry it wrote remains. A table write that
        the core has performed always reaches its shadow entry, even when ``rst_n`` falls within its three edges.
-       An access presented during the reset is performed once after the release.
+       A ``TBL_WRITE`` performed again after the release finds its sequence closed by the reset, so unless its
+       index is 0 it is dropped with ``ORDER`` set. An access presented during the reset is performed once after
+       the release.
    * - a register access against ``rst_n`` for a register-domain address
      - Acknowledged as usual, since the register domain is not in reset.
    * - a register access against ``rst_reg_n``
