@@ -38,7 +38,9 @@ At power-up we expect this sequence.
 
 1. Hold ``test_mode`` and ``scan_en`` low and keep ``clk_test`` stopped.
 2. Hold ``rst_n`` and ``rst_reg_n`` low with ``clk`` and ``clk_reg`` running, for at least the minimum lengths in
-   the plan. The two may overlap in any way.
+   the plan. ``rst_reg_n`` must fall before ``rst_n`` rises, and beyond that the two may overlap in any way.
+   The register side's flops can power up holding a core request, which the core would perform once it
+   leaves reset. The core no longer sees that request from the moment ``rst_reg_n`` falls.
 3. Release both, in either order.
 4. Load every table of every tile through ``TBL_WRITE``, one unbroken sequence per table, arm a commit through
    ``COMMIT``, and let the decoder mark a window with ``pair_window``. ``COMMITS`` reads 1 once the tables are in

@@ -293,7 +293,8 @@ What is seen where requests meet
      - Acknowledged as usual, since the register domain is not in reset.
    * - a register access against ``rst_reg_n``
      - ``reg_ack`` falls with the reset and the access is never acknowledged, so it must be presented again. A
-       core write in flight is performed at most once. Pairs, results and commits are not affected.
+       core write in flight is performed at most once, and never when ``rst_reg_n`` falls before the core's
+       synchronizer has taken its request. Pairs, results and commits are not affected.
    * - an access in the first cycle after a reset ends
      - After ``rst_n``, ``pair_ready`` is high from the cycle after the synchronizer's second edge and a pair
        presented then is accepted. After ``rst_reg_n``, a request presented in the cycle after the
@@ -305,7 +306,8 @@ What is seen where requests meet
        tables as they stand.
    * - both resets together
      - Everything with a reset is cleared and the block behaves as after power-up, with the tables unchanged.
-       The order of the two releases is free. While one reset lasts after the other has ended, the row of that
+       At power-up ``rst_reg_n`` must fall before ``rst_n`` rises, so that a core request that the register
+       side powered up with is never performed. The order of the two releases is free. While one reset lasts after the other has ended, the row of that
        reset alone applies, so a core write in flight when ``rst_n`` is released first can still be performed
        once.
 

@@ -260,11 +260,12 @@ reset          minimum low time                        reason
                                                        and the tile reset register passes it to the tiles for
                                                        the second. Two more cycles cover a reset that starts
                                                        just after an edge.
-``rst_reg_n``  3 cycles of ``clk_reg``                 The first edge clears the register side's request. The
-                                                       core sees it fall and lowers its acknowledge within about
-                                                       3 core cycles, well inside the next two ``clk_reg``
-                                                       cycles, so the acknowledge synchronizer's reset value is
-                                                       true at release.
+``rst_reg_n``  3 cycles of ``clk_reg``                 The core sees the request fall as the reset asserts,
+                                                       and the first edge clears the request flop. The core
+                                                       lowers its acknowledge within about 3 core cycles, well
+                                                       inside the next two ``clk_reg`` cycles, so the
+                                                       acknowledge synchronizer's reset value is true at
+                                                       release.
 =============  ======================================  ==========================================================
 
 The clock of a domain must run while its reset is low. In test mode the synchronizers are bypassed and the
@@ -296,8 +297,9 @@ A reset of ``rst_reg_n`` alone
 * ``reg_ack`` is low from the fall of ``rst_reg_n``, ``SCRATCH`` returns to 0, and the register side's
   handshake state is cleared.
 * An access in flight gets no acknowledge and must be presented again after the release.
-* A core access in flight is performed at most once. Whether it is performed depends on whether its request had
-  reached the core's synchronizer before it fell.
+* A core access in flight is performed at most once. The request that the core's synchronizer takes is the AND
+  of the request flop and the register side's synchronized reset, so it falls with ``rst_reg_n``. Whether the
+  access is performed depends on whether its request had reached the core's synchronizer before then.
 * The core keeps running, and pairs, results and commits are not affected. The core lowers its acknowledge once
   it sees the request fall, and the next core access waits until that acknowledge is seen low.
 
@@ -308,6 +310,12 @@ Everything with a reset is cleared, and after both releases the block behaves as
 the tables keep their contents. The order of the two releases is free. While one reset lasts after the other
 has ended, the rule of that reset alone applies, so a core write in flight when ``rst_n`` is released first can
 still be performed once.
+
+At power-up the register side's flops may hold a core request that no requester presented, and the core would
+perform it after its release. ``rst_reg_n`` must therefore fall before ``rst_n`` rises. The request is hidden
+from the core from that fall, and the first ``clk_reg`` edge in reset clears it. A power-up in which
+``rst_reg_n`` falls only after the core has left reset cannot be told apart from a core reset alone with an
+access in flight, and is outside the sequence of the integration notes.
 
 
 Scan

@@ -28,14 +28,18 @@ CHECK_SPREAD = LEVEL=$(CHECK_LEVEL) ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC=$(CH
   LIBERTY='$(LIBERTY_$(2))' EXTRA_LIBERTY='$(CHECK_LIBERTY_$(2))' $(CHECK_OPENROAD) \
   $(CURDIR)/scripts/check_clock_spread.tcl
 
-.PHONY: check-wells checks check-fourstate check-cells check-clock-spread check-selftest check-targets
+.PHONY: check-wells checks check-fourstate check-powerup check-cells check-clock-spread check-selftest check-targets
 .PHONY: check-flat-timing check-flat-clock-spread check-trunk-estimate check-trunk-estimate-damaged
 
-checks: check-fourstate check-cells check-clock-spread check-flat-timing check-flat-clock-spread check-trunk-estimate
+checks: check-fourstate check-powerup check-cells check-clock-spread check-flat-timing check-flat-clock-spread check-trunk-estimate
 
 check-fourstate:
 	@mkdir -p $(CHECKS_WORK)
 	FOURSTATE_OUT=$(CHECKS_WORK)/fourstate scripts/fourstate_sim.sh
+
+check-powerup:
+	@mkdir -p $(CHECKS_WORK)
+	POWERUP_OUT=$(CHECKS_WORK)/powerup scripts/powerup_sim.sh
 
 check-cells:
 	@mkdir -p $(CHECKS_WORK)
@@ -217,6 +221,7 @@ endef
 
 check-selftest:
 	$(call check_must_fail,fourstate,FOURSTATE_OUT=$(CHECKS_WORK)/fourstate_unreset scripts/fourstate_sim.sh +skip_register_reset,^fourstate func: reg_ack = )
+	$(call check_must_fail,powerup,POWERUP_OUT=$(CHECKS_WORK)/powerup_no_overlap scripts/powerup_sim.sh +no_overlap,^powerup reported: the core performed [0-9]+ accesses for [0-9]+ presented)
 	$(call check_must_fail,cells,LEVEL=$(CHECK_LEVEL) ODB=$(CHECK_ODB) DAMAGE=tests/cases/damage_slvt.tcl $(CHECK_OPENROAD) scripts/check_cells.tcl,^FAIL  .*SLVT)
 	$(call check_must_fail,clock_spread,LIMIT_SPREAD_PS=1 $(call CHECK_SPREAD,func,slow),^FAIL  )
 	@mkdir -p $(FLAT_WORK)/selftest

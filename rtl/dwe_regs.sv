@@ -145,15 +145,21 @@ module dwe_regs
   assign reg_ack = ack_state && register_rst_n && !(ack_core && !core_ready);
 
   // CORE SIDE OF THE CROSSING
+  logic request_level;
   logic request_seen;
   logic core_acknowledge;
   logic core_read_clk;
   logic acknowledge_level;
 
+  // A register reset drops the request at once, as its synchronized reset asserts: from the fall of rst_reg_n,
+  // the core sees no request that the register side powered up with or that was in flight, and the first clk_reg
+  // edge in reset clears the flop before the synchronized reset is released.
+  assign request_level = core_request && register_rst_n;
+
   dwe_sync request_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (core_request),
+    .d     (request_level),
     .q     (request_seen)
   );
 

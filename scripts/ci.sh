@@ -57,6 +57,11 @@ function_result() {
 step fourstate make check-fourstate
 step fourstate-unreset bash -c '! FOURSTATE_OUT=build/ci/fourstate_unreset scripts/fourstate_sim.sh +skip_register_reset > build/ci/fourstate_unreset.txt 2>&1 && grep "reg_ack = " build/ci/fourstate_unreset.txt'
 
+# POWER-UP SIMULATION
+# the second run lets rst_reg_n fall only after the core has left reset, and must fail on a stray core access
+step powerup make check-powerup
+step powerup-no-overlap bash -c '! POWERUP_OUT=build/ci/powerup_no_overlap scripts/powerup_sim.sh +no_overlap > build/ci/powerup_no_overlap.txt 2>&1 && grep -E "^powerup reported: the core performed [0-9]+ accesses for [0-9]+ presented" build/ci/powerup_no_overlap.txt'
+
 # TILE FLOW THROUGH PLACEMENT
 step tile-place make tile-place
 step tile-targets env LEVEL=dwe_tile ODB=build/dwe_tile/results/asap7/dwe_tile/base/3_place.odb \

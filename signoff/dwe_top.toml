@@ -79,7 +79,8 @@ reason = "register-port reset, asserted asynchronously at the clears of the two-
 scheme = "synchroniser"
 from = ["regs.core_request"]
 modes = ["func"]
-reason = "request level of the four-phase handshake from clk_reg into the core through request_sync"
+gated_by = ["register_rst_n"]
+reason = "request level of the four-phase handshake from clk_reg into the core through request_sync, dropped at once by the register reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -93,6 +94,12 @@ scheme = "reset"
 from = ["core_reset.second_stage"]
 modes = ["func"]
 reason = "the synchronized core reset clears the acknowledge level as it asserts, so that no access is acknowledged from a core in reset; it reaches clk_reg only through acknowledge_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["register_reset.second_stage"]
+modes = ["func"]
+reason = "the synchronized register reset clears the request level as it asserts, so that the core takes no request from a register side in reset; it reaches the core clock only through request_sync"
 
 [[crossing]]
 scheme = "qualified"

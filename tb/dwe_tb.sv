@@ -113,13 +113,12 @@ module dwe_tb;
   end
 
   // The divider's clear acts on the level of test_mode, and the reset synchronizers' clears on the levels of the
-  // resets, which a simulator applies only at their edges, so each falls once at power-up, with the clocks
-  // stopped.
+  // resets, which a simulator applies only at their edges. test_mode and rst_n therefore fall at 1 ps, and
+  // rst_reg_n falls later from its high start level, in start_up.
   initial begin : power_up_levels
     #1;
     test_mode = 0;
     rst_n = 0;
-    rst_reg_n = 0;
   end
 
   initial begin : test_clock
@@ -623,8 +622,9 @@ module dwe_tb;
     end
   endtask
 
+  // the register port powers up in any state, so reg_ack is judged from the first fall of rst_reg_n
   initial begin : ack_monitor
-    wait (configured);
+    wait (configured && rst_reg_n === 1'b0);
     forever begin
       @(reg_sample);
       if (!monitor_on) begin
@@ -767,14 +767,20 @@ module dwe_tb;
   endtask
 
   // RESETS
+  // rst_n falls first, and rst_reg_n falls in rst_n's last clk cycle, a quarter period before rst_n rises, so the
+  // two overlap as little as the power-up sequence allows. Both clocks run, and rst_reg_n is held for at least
+  // 3 clk_reg cycles.
   task automatic start_up();
+    @(negedge clk);
     rst_n = 0;
+    wait_core(4);
+    #(core_period / 4);
     rst_reg_n = 0;
-    wait_core(8);
-    @(negedge clk_reg);
-    rst_reg_n = 1;
     @(negedge clk);
     rst_n = 1;
+    #(3 * reg_period);
+    @(negedge clk_reg);
+    rst_reg_n = 1;
     scratch_model = 0;
     while (!tracking) @(posedge clk);
     wait_core(2);

@@ -70,7 +70,7 @@ Nothing was padded or cut.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `dwe_pkg.sv` holds DEPTH |
-| `model/`, `tb/` | reference model and the self-checking top-level bench; shift and four-state benches |
+| `model/`, `tb/` | reference model and the self-checking top-level bench; shift, four-state and power-up benches |
 | `constraints/` | one SDC per level, switched by mode (func, shift, capture) |
 | `flow/` | OpenROAD-flow-scripts settings and hooks per level, scan insertion in `flow/common/` |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration; `*.limits.toml` are the specification's limits |
@@ -95,6 +95,7 @@ make handoff             # the hand-off views of both levels in build/handoff, b
 make check-flat-timing   # both netlists and parasitics, every mode and corner
 make check-flat-clock-spread
 make check-scan-en-settle  # scan_en from its pin to every scan flop and clock gate, flat, at SS
+make check-powerup       # power-up of the register port from set, unknown and random start states
 make check-trunk-estimate  # the tree stage's trunk figures against the routed trunks
 make scan-sim            # shift and capture through every chain of both levels
 make ir-maps             # IR maps of the functional and shift peaks
@@ -115,9 +116,18 @@ the files.
 ## Test
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the four-state simulation and its failing input, the tile
-flow through placement with the target check (`scripts/check_targets.tcl`) and its failing input, and the early
-sign-off runs of both levels. It ends with a line `N passed, N failed`.
+lock,design,bench,coverage,mutants` on both levels, the four-state simulation and its failing input, the
+power-up simulation and its failing input, the tile flow through placement with the target check
+(`scripts/check_targets.tcl`) and its failing input, and the early sign-off runs of both levels. It ends with a
+line `N passed, N failed`.
+
+The power-up simulation (`make check-powerup`, Icarus on the RTL) sets the register port's flops on both sides
+of the crossing and the three reset synchronizers to a stale COMMIT request, to unknowns, and to 200 random
+states, applies both resets at their minimum lengths in each order that the integration notes allow, and
+checks that the core performs no access that was not presented and that the port then reads and loads as
+after any power-up. In the random trials the tiles' clocks are held, to keep the run short, so the tiles start
+from the state of the trial before. Its failing input lets `rst_reg_n` fall only after the core has left
+reset, which the integration notes rule out.
 
 `make signoff` runs everything else: both levels to GDS, `signoff run` on both with every check, and the
 project's own checks, each on the routed design and each once on its bad input (`tests/cases/`). Steps that
