@@ -139,7 +139,7 @@ top_slew_pass = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_extract.tc
 top-eco: top-finish
 	$(call top_stage,eco,finish,$(TOP_ECO_INPUTS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco.tcl RUN_LOG_NAME_STEM=6_eco && $(foreach pass,$(shell seq $(TOP_SLEW_PASSES)),$(call top_slew_pass,$(pass)) && ) $(TOP_ORFS) do-6_report do-gds)
 
-# The slew pass's check must fail on a bad input: the routed result with the drivers of its ten longest signal
+# The slew pass's check must fail on a bad input: the routed result with the drivers of its forty longest signal
 # nets given the weakest cell of each family, checked in a work folder of its own by a single pass, which only
 # checks. The result is extracted before the drivers are weakened: a weaker cell's output pin need not lie
 # under the routed wire, and the extraction then drops the net's parasitics (RCX-0114), so that on r20's

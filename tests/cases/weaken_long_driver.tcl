@@ -1,7 +1,9 @@
-# Gives the drivers of the top's ten longest signal nets that have a weaker cell in their family the weakest
+# Gives the drivers of the top's forty longest signal nets that have a weaker cell in their family the weakest
 # one, so that the ECO's slew pass (flow/dwe_top/eco_slew.tcl) must find a pin over its bound; the extraction
 # comes before, since the weaker cells' pins need not lie under the routed wires. Reads DAMAGE_IN and writes
 # DAMAGE_OUT.
+# Ten were not enough on r29's layout: its ten longest nets have one load each, and at BUFx2 the worst of them
+# reached 266.5 ps at SS against the bound of 288 ps. Among the next thirty, six went over it.
 read_db $::env(DAMAGE_IN)
 set database [ord::get_db]
 set block [ord::get_db_block]
@@ -56,7 +58,7 @@ foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
   $driver swapMaster $weakest
   puts "damage: [$driver getName] $name to [$weakest getName], net span [format %.1f [expr {double($span) / [$block getDbUnitsPerMicron]}]] um"
   incr weakened
-  if {$weakened == 10} {
+  if {$weakened == 40} {
     break
   }
 }

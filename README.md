@@ -257,12 +257,15 @@ and routes again, and the last of three passes fails the stage (`flow/dwe_top/ec
 first slew pass found r17's 293.5 ps pin and one more, upsized three drivers and routed again, and the second
 read 258.6 ps, the figure that sign-off then read on the same pin. A routed result over 288 ps by the flow's
 extraction so no longer leaves the ECO. The check fails, as it must, on long nets' drivers weakened on purpose
-(`make check-selftest`). Its bad input weakens the drivers of the ten longest nets after the extraction: on
+(`make check-selftest`). Its bad input weakens the drivers of the forty longest nets after the extraction: on
 r20's layout the earlier version, which weakened one driver before the extraction, passed, because the weaker
 cell's pin lay off the routed wire and the extraction dropped the net; the present one failed there with 22
 pins over 288 ps, worst 462.8 ps, on r21's layout with 7 pins over, worst 538.4 ps, on r22's with 5,
 worst 492.8 ps, on r23's with 5, worst 531.2 ps, on r24's with 5, worst 470.7 ps, and on r26's with 5,
-worst 444.3 ps. On r19's layout the
+worst 444.3 ps, each time with the ten longest. On r29's layout those ten have one load each and, at BUFx2,
+stayed under the bound (266.5 ps at most), so the check passed that bad input in r29's `make signoff`; with
+the forty longest it failed with 13 pins over, worst 479.6 ps (`make check-eco-slew-damaged`, by hand on
+r29). On r19's layout the
 earlier version failed at 701.9 ps; the present one has not been run on r19's layout. The passes only size
 drivers, so a slew set by the wire itself stops the stage instead of being repaired.
 
