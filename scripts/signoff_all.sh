@@ -67,6 +67,7 @@ step tile make tile
     step dwe_tile-cells make check-cells CHECK_LEVEL=dwe_tile
     step dwe_tile-clock-spread make check-clock-spread CHECK_LEVEL=dwe_tile
     step fourstate make check-fourstate
+    step powerup make check-powerup
     step shift-sim-tile-damaged make shift-sim-tile-damaged
     step capture-sim-tile-damaged make capture-sim-tile-damaged
 ) &
@@ -101,7 +102,7 @@ wait
 
 # every step must have left its result
 expected=(tile top power-sources tile-signoff dwe_tile-targets dwe_tile-cells dwe_tile-clock-spread fourstate
-    shift-sim-tile-damaged capture-sim-tile-damaged top-signoff dwe_top-targets dwe_top-cells
+    powerup shift-sim-tile-damaged capture-sim-tile-damaged top-signoff dwe_top-targets dwe_top-cells
     dwe_top-clock-spread trunk-estimate dwe_top-wells wells-damaged flat-timing flat-clock-spread scan-en-settle
     selftest scan-sim capture-sim-top-damaged ir-maps handoff handoff-damaged ir-maps-damaged)
 passed=0
