@@ -36,6 +36,7 @@ r25    both      stamps, top synth      +42.4      0         +5.7      0        
 r26    both      fine trim, 12 masters  +51.7      0         +7.3      0         0      1,933 + 8     r26
 r27    dwe_top   pair budgets, trial    +20.5      0         +7.1      0         0      1,938 + 8     r27
 r28    both      access mend, windows   +20.9      0         +3.0      0         0      1,907 + 8     r28
+r29    both      stale request mend     +40.6      0         +5.9      0         0      1,911 + 8     r29
 =====  ========  =====================  =========  ========  ========  ========  =====  ============  ==========
 
 In r03 the latch entry is the lockup latch at each scan input, which borrows time and so shows zero slack;
@@ -80,3 +81,6 @@ r28 mends the core access raced by a core reset, takes the tester windows into t
 constraints and builds the hand-off views, with both levels rebuilt from an empty build folder: its slack and
 hold are the top's sign-off figures, which failed ``record`` against r26's on synthesized cells, excepted
 endpoints and wire length and were then recorded with ``signoff run --record``.
+r29 mends the register port's stale core request at power-up, with the top rebuilt from its synthesis and the
+tile as r28's: its slack and hold are the top's sign-off figures, which failed ``record`` against r28's on
+synthesized cells, excepted endpoints and wire length and were then recorded with ``signoff run --record``.

@@ -14,19 +14,18 @@ from the tile's GDS.
 
 <img src="doc/images/dwe_top.png" alt="dwe_top, routed" height="400">
 
-The routed top after its ECO (146.9 x 493.0 um, run r28), tiles 0 to 7 from north to south between the west and east spines,
+The routed top after its ECO (146.9 x 493.0 um, run r29), tiles 0 to 7 from north to south between the west and east spines,
 M3 to M7 shown (the M8 and M9 straps left out), made by `scripts/layout_picture.py` from the top's GDS.
 
 **The block is not signed off.** The tile is: `signoff run signoff/dwe_tile.toml` ends in SIGNOFF PASS (sized at
-56%: r17, r18, r19, r21, r22, r23, r24, r25, r26 and r28 with 27 checks; sized at 60%: r08, r11, r13, r15).
-`signoff run signoff/dwe_top.toml` on r28 passes 28 checks, slack, electrical, clocks, drc and ir among them,
-and lvs stays open on its wells item, a tool fault listed in `signoff/pending` (`make check-wells` stands in).
-r28 mends the register port's core access raced by a core reset (04c6d91), takes the tester windows of the
-interface specification into the shift and capture constraints (6b76bed) and builds the hand-off views
-(b270323), with both levels built from an empty build folder. Its first sign-off of the top failed `record`
-alone against r26's figures (synthesized cells, excepted endpoints and wire length), and `signoff run
---record` then wrote r28's as the record, ending in SIGNOFF OPEN with 28 checks passing and lvs open; no later
-run compared them (runs/r28_core_access_windows.rst). The figures below are r28's.
+56%: r17, r18, r19, r21, r22, r23, r24, r25, r26, r28 and r29 with 27 checks; sized at 60%: r08, r11, r13,
+r15). `signoff run signoff/dwe_top.toml` on r29 passes 28 checks, slack, electrical, clocks, crossings, drc and
+ir among them, and lvs stays open on its wells item, a tool fault listed in `signoff/pending` (`make
+check-wells` stands in). r29 mends the register port's stale core request at power-up (c473294), with the top
+rebuilt from its synthesis and the tile as r28's. Its sign-off of the top in `make signoff` failed `record`
+alone against r28's figures (synthesized cells, excepted endpoints and wire length), and `signoff run
+--record` then wrote r29's as the record, ending in SIGNOFF OPEN with 28 checks passing and lvs open; no later
+run compared them (runs/r29_powerup_request.rst). The figures below are r29's, the IR maps' r28's.
 
 ## Targets and measured results
 
@@ -34,24 +33,24 @@ run compared them (runs/r28_core_access_windows.rst). The figures below are r28'
 |---|---|---|---|
 | throughput | 9.0 G pairs/s (8 pairs a cycle) | 8.000 pairs a cycle, 9.0 G/s | bench `test=workload`, r17 sign-off |
 | pair-to-result latency | at most 12 cycles | 9 cycles | bench `test=workload`, r17 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c), r21 (abc6263), r22 (ff4c5bf), r23 (987de64), r24 (b3019b8), r25 (62477cc), r26 (ca99680), r28 (b270323) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, all modes and corners | r17 (bbf5072), r19 (24b806c), r21 (abc6263), r22 (ff4c5bf), r23 (987de64), r24 (b3019b8), r25 (62477cc), r26 (ca99680), r28 (b270323), r29 (c473294) |
 | tile setup at SS and hold at FF, routed | 0 | setup met (sign-off slack); hold +4.4 ps | r16, r17 (bbf5072) |
-| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +20.9 ps in func, hold +3.0 ps at FF in func, +5.9 ps in shift and capture (r26: +51.7, +8.8 and +7.3) | r28 (b270323) |
-| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +20.9 ps, func FF hold +0.8 ps, shift and capture FF hold +5.5 ps (r26: +56.6, +1.3 and +5.5; r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r28 (b270323), `make check-flat-timing` |
-| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 59.3 ps, clk_shift0 52.6, clk_shift1 57.7, clk_shift2 53.3, clk_shift3 52.7; FF: clk 50.9 ps (r26: clk 57.4 and 43.8, clk_shift0 56.2, clk_shift1 59.1, clk_shift2 53.2, clk_shift3 52.8) | r28, `make check-flat-clock-spread` |
-| data slew at the top | 0.32 ns, and 305 ps at SS at the tile's input pins | met on every pin, the tile's input pins among them (electrical, 19 of 19 items): the worst at SS is `test_clocks.tile_clock[0].mux.select_gate/A1`, 277.4 ps against 320 ps (r26: 274.6 ps on the same pin); at TT and FF the worst is tile 7's `scan_in[2]`, 220.5 and 207.0 ps against its 304 and 303 ps. The ECO's own slew check, which reads the tile's pins too, found no limited pin over 277.4 ps in its first pass, on the same mux pin | r28 (b270323) |
-| clock slew at the top, TT | 60 ps | met, every clock pin (40.2 ps worst, at `lane_port[7].port.slot_fields[74]$_DFF_P_/CLK`; r26: 43.0 ps) | r28 |
+| top setup and hold, routed, every mode and corner | 0 | met (sign-off slack, 54 of 54 items): setup at SS +40.6 ps in func, hold +10.3 ps at FF in func, +5.9 ps in shift and capture (r28: +20.9, +3.0 and +5.9) | r29 (c473294) |
+| flat timing, both netlists and both parasitics | 0 | met in every mode and corner: func SS setup +40.6 ps, func FF hold +1.7 ps, shift and capture FF hold +5.5 ps (r28: +20.9, +0.8 and +5.5; r12 missed func SS setup by 14.9 ps at `pair_valid[7]`; met since r13) | r29 (c473294), `make check-flat-timing` |
+| clock arrival spread, flat, every register of the block | 100 ps | SS: clk 58.5 ps, clk_shift0 53.6, clk_shift1 53.7, clk_shift2 53.1, clk_shift3 59.5; FF: clk 47.0 ps (r28: clk 59.3 and 50.9, clk_shift0 52.6, clk_shift1 57.7, clk_shift2 53.3, clk_shift3 52.7) | r29, `make check-flat-clock-spread` |
+| data slew at the top | 0.32 ns, and 305 ps at SS at the tile's input pins | met on every pin, the tile's input pins among them (electrical, 19 of 19 items): the worst at SS is tile 7's `rst_n`, 280.9 ps against its 305 ps (r28: 277.4 ps on `test_clocks.tile_clock[0].mux.select_gate/A1` against 320 ps); at TT and FF the worst is tile 6's `in_valid`, 227.1 and 216.4 ps against its 304 and 303 ps. The ECO's own slew check, which reads the tile's pins too, found no limited pin over 280.9 ps in its first pass, on the same pin | r29 (c473294) |
+| clock slew at the top, TT | 60 ps | met, every clock pin (33.8 ps worst, at `lane_port[2].port.slot_fields[32]$_DFF_P_/CLK`; r28: 40.2 ps) | r29 |
 | tile outline and utilization | 2:1 at 60% | 104.76 x 52.38 um; 55.7% placed, 64.6% routed (sized at 60% in r08 to r15: 59.9% placed, 69.3% routed, which the target check failed) | r16, r17, `scripts/check_targets.tcl` (15 of 15) |
-| channels between tiles | at most 12 um | 8.10 um | r28, `scripts/check_targets.tcl` |
-| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r28, `make scan-sim` |
-| tester windows in shift and capture | inputs change 0.5 to 2.5 ns after `scan_clk` rises, outputs valid from 2.5 ns to the next rise | met at every corner in sign-off's shift and capture timing, which carries these windows on every clocked port | r28 (b270323) |
-| `scan_en` settle | 1.25 ns, the tester's wait after each change | 966.9 ps at SS, the latest of 42,720 scan flop and clock gate SE pins of the flat block (tile 7's `diagonal_table.entry[18].shadow[5]`) | r28, `make check-scan-en-settle` |
-| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r28, `scripts/check_cells.tcl` |
-| hold buffers per level | under 8% of cell area | tile 7.11%, top 5.95% (r26: 6.95%) | r28, `scripts/check_cells.tcl` |
-| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.42 mW at SS): VDD 2.10%, VSS 1.84% (tile 2.98 and 2.82 mV plus top 10.27 and 8.78 mV); shift peak (35.69 mW): VDD 1.06%, VSS 0.98% (r26: 2.09%, 2.11%, 1.00%, 0.97%); sign-off's ir check passes (0.70% and 0.59% against its 1.6%) | r28, `make ir-maps`; sign-off r28 |
+| channels between tiles | at most 12 um | 8.10 um | r29, `scripts/check_targets.tcl` |
+| scan chains | 32, balanced, at most 1,700 flops | 32 of 1,291 to 1,292 flops (tile chains 1,222 to 1,223); shift and capture simulation pass on the routed netlists | r29, `make scan-sim` |
+| tester windows in shift and capture | inputs change 0.5 to 2.5 ns after `scan_clk` rises, outputs valid from 2.5 ns to the next rise | met at every corner in sign-off's shift and capture timing, which carries these windows on every clocked port | r28 (b270323), r29 (c473294) |
+| `scan_en` settle | 1.25 ns, the tester's wait after each change | 937.1 ps at SS, the latest of 42,720 scan flop and clock gate SE pins of the flat block (tile 7's `diagonal_table.entry[18].shadow[5]`; r28: 966.9 ps) | r29, `make check-scan-en-settle` |
+| SLVT share per level | at most 35% of cells | tile 3.68%, top 0% | r29, `scripts/check_cells.tcl` |
+| hold buffers per level | under 8% of cell area | tile 7.11%, top 6.84% (r28: 5.95%) | r29, `scripts/check_cells.tcl` |
+| static IR drop, both peaks at 1.25x, tile and top added | 3% per rail | functional peak (51.42 mW at SS): VDD 2.10%, VSS 1.84% (tile 2.98 and 2.82 mV plus top 10.27 and 8.78 mV); shift peak (35.69 mW): VDD 1.06%, VSS 0.98% (r26: 2.09%, 2.11%, 1.00%, 0.97%); sign-off's ir check passes on r29 (0.76% and 0.60% against its 1.6%; r28: 0.70% and 0.59%) | r28, `make ir-maps`; sign-off r29 |
 | the top's own IR drop, functional peak at 1.0x | 1.6% | VDD 1.30%, VSS 1.11% (8.22 and 7.02 mV, the 1.25x map's top drop divided by 1.25; r26: 1.29% and 1.33%; r13, before the denser upper grid: 1.65% and 1.70%) | r28, `make ir-maps` |
-| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r28 (both levels' sign-off) |
-| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r28 (signoff 1.6d) |
+| DRC | clean | tile 0 outside the deck's stock rules; top 0 outside the stock rules | r29 (both levels' sign-off) |
+| LVS | clean | tile passes; top passes but for the wells item, which misses the tile's taps (`make check-wells` passes) | r29 (signoff 1.6d) |
 
 The map of the functional peak's VDD drop on r28, made by `scripts/ir_maps.py`, is
 `doc/images/ir_functional_vdd.png`.
@@ -61,7 +60,7 @@ The map of the functional peak's VDD drop on r28, made by `scripts/ir_maps.py`, 
 The first synthesis at DEPTH 32 gave about 10,200 cells per tile against a planned 27,000, and no DEPTH in the
 allowed range of 24 to 40 comes within 10%. DEPTH is therefore 40, the nearest, and the corrected planned size
 is the measured one: 21,659 placed instances per tile after routing and its ECO (r16; 21,891 when sized at
-60%, r08), and 12,416 cells of the top's own after routing and its ECO (r28; 12,296 in r26, 11,869 in r17), about 185,000 in all with taps
+60%, r08), and 12,165 cells of the top's own after routing and its ECO (r29; 12,416 in r28, 12,296 in r26, 11,869 in r17), about 185,000 in all with taps
 instead of 233,000 (runs r01 to r17).
 Nothing was padded or cut.
 
@@ -143,24 +142,33 @@ review finding or a failing test.
 ## Status
 
 Closed: RTL of every unit at full size (bench 13 of 13 items, coverage 100% of lines and branches, mutants 30 of
-30 and 20 of 20 at both levels, r28); the tile signed off (r16, r17, r19, r21, r22, r23, r24, r25, r26, r28); both
-levels routed to GDS; the top's timing in every mode and corner by sign-off and, flat across both levels, by
-`make check-flat-timing` (r28); flat clock spread within 100 ps for every clock (r28, at most 59.3 ps); the tree
-stage's trunk figures within 5 ps of the routed trunks (r28, `make check-trunk-estimate`); the top's stamps
-independent of the checkout's path (r25); the tree stage's clock branches within its 5 ps tolerance (r26, r28);
-the tile's utilization near 60% placed and routed (r16); shift and capture simulation of all 32 chains on the
-routed netlists (r28); a core register access raced by a core reset performed once after the release (r28);
-the tester windows of the interface specification timed in shift and capture, and the settle of `scan_en`
-measured flat (r28); the IR drop of both peaks (r28); the hand-off views of both levels from `make handoff`.
+30 and 20 of 20 at both levels, r29; at the top 28 of the 30 by the design's own bench alone, and the two
+others, on a lockup latch's clock and a shift phase, by the scan-path bench); the tile signed off (r16, r17,
+r19, r21, r22, r23, r24, r25, r26, r28, r29); both levels routed to GDS; the top's timing in every mode and
+corner by sign-off and, flat across both levels, by `make check-flat-timing` (r29); flat clock spread within
+100 ps for every clock (r29, at most 59.5 ps); the tree stage's trunk figures within 5 ps of the routed trunks
+(r29, `make check-trunk-estimate`, at the limit on one branch); the top's stamps independent of the checkout's
+path (r25); the tree stage's clock branches within its 5 ps tolerance (r26, r28, r29); the tile's utilization
+near 60% placed and routed (r16); shift and capture simulation of all 32 chains on the routed netlists (r29); a
+core register access raced by a core reset performed once after the release (r28); no core access performed
+at power-up that was not presented, from a stale, an unknown or a random start state of the register port
+(r29, `make check-powerup`); the tester windows of the interface specification timed in shift and capture,
+and the settle of `scan_en` measured flat (r29); the IR drop of both peaks (r28); the hand-off views of both
+levels from `make handoff`.
 
 Open (the first item is the row in `signoff/pending`):
 
 * `lvs` at the top: the tool's wells item counts the tile's n-wells without the tile's taps (listed as a tool
-  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21, r22, r23, r24, r25, r26, r27 and r28, unchanged
-  (744 n-wells).
-* weakness: the bench's runs take 45 s together (sign-off's note in r28), over the 40 s under which sign-off
-  keeps its gate-level and mutant runs short; they took 45 s before r28's added sweeps as well.
-* weakness, from r23: flat timing reads the functional hold at FF below sign-off: +0.8 ps in r28, on
+  fault); `make check-wells` stands in and passes. Retried on signoff 1.6d in r21, r22, r23, r24, r25, r26, r27, r28 and r29,
+  unchanged (744 n-wells).
+* weakness: the bench's runs take 45 s together (sign-off's note in r28; 60 s in r29, whose sign-off ran
+  beside the flat checks), over the 40 s under which sign-off keeps its gate-level and mutant runs short; they
+  took 45 s before r28's added sweeps as well.
+* weakness, from r29: the trunk estimate check passes at its limit, 5.0 ps at SS on the `clk` branch to tile
+  0's mux (routed -7.6 ps, estimated -2.7 ps; r28: 2.8 ps at most).
+* weakness, from r23: flat timing reads the functional hold at FF below sign-off: +1.7 ps in r29, on tile 5's
+  `out_result[20]` into `return_path.return_data[160]`, a path from a tile into the top that sign-off, which
+  times the tile by its Liberty view, reads at +10.3 ps. In r28 it was +0.8 ps, on
   `pair_data[70]` into `lane_port[1].port.slot_fields[67]`, a path of the top alone that sign-off reads at
   +3.0 ps (r26: +1.3 and +8.8 ps on `pair_window` into `lane_port[0].port.head_old`; r24: +5.3 and +11.4 ps on `pair_data[325]` into `lane_port[6].port.slot_request[0]`; r23: +0.5 and
   +10.2 ps on r26's path). Flat timing counts the pair ports' budgets from the mean clock arrival over every
