@@ -8,6 +8,7 @@ rtl_dir=${RTL_DIR:-rtl}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 trials=${POWERUP_TRIALS:-200}
 seed=${POWERUP_SEED:-1}
+shards=${POWERUP_SHARDS:-8}
 mkdir -p "$out"
 
 fail() {
@@ -42,23 +43,36 @@ if ! timeout 300 iverilog -g2012 -s powerup_tb -o "$out/powerup.vvp" "${rtl[@]}"
 fi
 
 # RUN EACH CASE
-# the three cases run side by side, each with its own log
+# The reported and unknown cases and the shards of the random trials run side by side, each with its own log.
+# Every clock runs in every trial, the tiles' too, so each trial resets the tiles as well. Shard k draws from
+# seed 1000 * seed + k, so a seed and shard count give the same trials on every run.
+[[ $shards =~ ^[1-9][0-9]*$ ]] || fail "POWERUP_SHARDS must be a positive number, not '$shards'"
+[[ $trials =~ ^[1-9][0-9]*$ ]] || fail "POWERUP_TRIALS must be a positive number, not '$trials'"
+[ $((trials % shards)) -eq 0 ] || fail "POWERUP_TRIALS ($trials) must be a multiple of POWERUP_SHARDS ($shards)"
+runs=(reported unknown)
 declare -A job
-for name in reported unknown random; do
-    timeout 300 vvp -n "$out/powerup.vvp" +case="$name" +trials="$trials" +seed="$seed" "$@" > "$out/$name.log" 2>&1 &
+for name in reported unknown; do
+    timeout 300 vvp -n "$out/powerup.vvp" +case="$name" +seed="$seed" "$@" > "$out/$name.log" 2>&1 &
+    job[$name]=$!
+done
+for ((shard = 0; shard < shards; shard++)); do
+    name=random_$shard
+    runs+=("$name")
+    timeout 600 vvp -n "$out/powerup.vvp" +case=random +trials=$((trials / shards)) +seed=$((1000 * seed + shard)) \
+        "$@" > "$out/$name.log" 2>&1 &
     job[$name]=$!
 done
 
 failed=0
-for name in reported unknown random; do
+for name in "${runs[@]}"; do
     wait "${job[$name]}"
     status=$?
-    grep '^powerup' "$out/$name.log"
-    if [ $status -ne 0 ] || ! grep -qx "powerup $name: PASS" "$out/$name.log"; then
+    sed "s/^powerup random:/powerup $name:/" "$out/$name.log" | grep '^powerup'
+    if [ $status -ne 0 ] || ! grep -qx "powerup ${name%_*}: PASS" "$out/$name.log"; then
         echo "powerup $name: no pass line (exit $status, log $out/$name.log)"
         failed=1
     fi
 done
 
 [ $failed -eq 0 ] || fail "an access was performed that was not presented, a read was wrong or unknown, or a run did not finish"
-echo "POWERUP PASS: no access performed after power-up that was not presented, from the reported, unknown and $trials random start states"
+echo "POWERUP PASS: no access performed after power-up that was not presented, from the reported, unknown and $trials random start states in $shards runs"

@@ -420,9 +420,6 @@ module powerup_tb;
       $display("powerup unknown: %0d errors, %0d unknown reg_ack, %0d core accesses for %0d presented", errors,
                unknown_acks, performed, presented);
     end else if (run_case == "random") begin
-      // The trials hold the tile clocks low to run ten times faster. The tiles take no part in the register port,
-      // and they hold nearly all the flops.
-      force dut.tile_clk = '0;
       for (int trial = 0; trial < trials; trial++) begin
         random_trial(trial);
       end

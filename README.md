@@ -124,9 +124,10 @@ The power-up simulation (`make check-powerup`, Icarus on the RTL) sets the regis
 of the crossing and the three reset synchronizers to a stale COMMIT request, to unknowns, and to 200 random
 states, applies both resets at their minimum lengths in each order that the integration notes allow, and
 checks that the core performs no access that was not presented and that the port then reads and loads as
-after any power-up. In the random trials the tiles' clocks are held, to keep the run short, so the tiles start
-from the state of the trial before. Its failing input lets `rst_reg_n` fall only after the core has left
-reset, which the integration notes rule out.
+after any power-up. The random trials run in eight shards side by side, with every clock running, the tiles'
+among them, so each trial resets the tiles too; the tiles' own flops are not set to random states and start
+from the trial before. Its failing input lets `rst_reg_n` fall only after the core has left reset, which the
+integration notes rule out.
 
 `make signoff` runs everything else: both levels to GDS, `signoff run` on both with every check, and the
 project's own checks, each on the routed design and each once on its bad input (`tests/cases/`). Steps that
