@@ -98,7 +98,35 @@ make signoff                   01:06 onwards; at landing the IR maps were still 
                                and its bad input failed it inside the self-test step
 =============================  ===========================================================================
 
-The IR figures of the README stay r28's until the maps of r29 are read. Sign-off's own ir check passes on r29
-(0.76% and 0.60% against 1.6%). The flat functional hold at FF stays the listed weakness, now on a path from
+Sign-off's own ir check passes on r29 (0.76% and 0.60% against 1.6%). The flat functional hold at FF stays the listed weakness, now on a path from
 tile 5 into the return path (+1.7 ps flat, +10.3 ps at sign-off). The trunk estimate check passed at its
 limit, 5.0 ps on the ``clk`` branch to tile 0.
+
+Completed on the same layout
+----------------------------
+
+The steps of ``make signoff`` that had not finished ran by hand on r29's databases, in this order, from 07:57
+to 10:07 of the following day: ``make ir-maps POWER_THREADS=8`` (the activity of both peaks again, since
+the shift activity had not been written), ``make handoff`` (the tile and the top current, not rebuilt),
+``make handoff-views-damaged`` and ``make ir-maps-damaged``. The power-up check was also changed so that its
+random trials run every clock (b4a4b99).
+
+=============================  ===========================================================================
+activity                       shift simulation on the netlists passed (405 s); functional window 3,512 ns
+                               of full traffic with one table commit, 1,646,091 nets (build 1,635 s,
+                               simulation 2,075 s); shift window 5,120 ns, 1,647,692 nets (build 1,141 s,
+                               simulation 527 s)
+IR maps                        PASS. Functional peak 51.36 mW at SS (r28: 51.42), at 1.25 times: VDD
+                               2.11% (tile 2.98 mV in tile 2 plus top 10.31 mV), VSS 1.95% (2.82 plus
+                               9.44 mV); shift peak 35.65 mW: VDD 1.00%, VSS 1.00%. The top's own drop at
+                               1.0 times: VDD 8.25 mV (1.31%), VSS 7.55 mV (1.20%), against 1.6%
+hand-off                       HANDOFF PASS: every listed file present, 18 views read without a message
+                               (models of every mode and corner, SDC of every mode at both levels), 170 s
+hand-off, damaged input        failed as it must: ``port 'in_pair_damaged[0]' not found``
+IR maps, damaged input         failed as it must, on the drop: functional VDD 23.88% and VSS 26.64%
+                               against 3%
+power-up check                 the random trials now run with the tiles' clocks too, in eight shards of
+                               25 (seed 1000 * seed + shard): POWERUP PASS on main's RTL (155 s beside the
+                               activity build); on the RTL without the mend the reported and unknown cases
+                               fail as before and 23 of the 200 random starts fail
+=============================  ===========================================================================
